@@ -32,7 +32,7 @@ set pin_side west
 set pin_layer M4
 set pin_length 0.192
 set m6_reserved_share [expr {1.0 / 3.0}]
-set band_straps 2
+set band_straps 3
 set input_pins {rst_n stall bist_start scan_en scan_in* in_*}
 set output_pins {out_* bist_done bist_fail* scan_out*}
 set input_band_center 0.70

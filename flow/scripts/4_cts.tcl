@@ -185,6 +185,10 @@ if {[info exists hold_modes]} {
     repair_timing -hold -hold_margin $hold_margin
   }
 }
+# a level's own repair of what the general steps leave, from a script named in its configuration
+if {[info exists cts_fix_script]} {
+  source $cts_fix_script
+}
 set hold_names {}
 foreach inst [$block getInsts] {
   if {![dict exists $before_hold [$inst getName]]} {

@@ -11,8 +11,16 @@ set ::clock_tree_built 1
 # The M6 bands over the pin groups are routing obstructions from the floorplan, so they stay free here.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+if {![info exists global_route_args]} {
+  set global_route_args {}
+}
+
+# a level's own routing setup (layer adjustments, blockages), from a script named in its configuration
+if {[info exists route_setup_script]} {
+  source $route_setup_script
+}
 file delete $out/reports/congestion.rpt
-set congested [catch {global_route -congestion_report_file $out/reports/congestion.rpt -verbose} message]
+set congested [catch {global_route -congestion_report_file $out/reports/congestion.rpt -verbose {*}$global_route_args} message]
 set overflow 0
 if {[file exists $out/reports/congestion.rpt]} {
   set overflow [regexp -all -line {^\s*violation type} [exec cat $out/reports/congestion.rpt]]
