@@ -109,6 +109,22 @@ include flow/handoff.mk
 include flow/targets.mk
 include flow/scan.mk
 
+# Every level from a clean checkout to GDS, the own checks of what sign-off does not measure, each
+# with its bad input, the hand-off views and the sign-off of both levels. Each sign-off run is made
+# whatever the other gives, and the target fails if either fails.
+.PHONY: signoff
+SIGNOFF_OUT := build/signoff
+signoff:
+	$(MAKE) lane-final lane-views top-final
+	$(MAKE) -k LANE_FLUSH_DB=$(LANE)/6_final.odb TOP_FLUSH_DB=$(TOP)/6_final.odb \
+	  lane-check lane-check-fault lane-targets lane-targets-fault lane-scan-flush lane-scan-flush-fault \
+	  top-targets top-targets-fault top-scan-flush top-scan-flush-fault reset-check reset-check-fault \
+	  flat-timing flat-timing-fault handoff
+	status=0; \
+	$(SIGNOFF) run signoff/fac_lane.toml --out $(SIGNOFF_OUT)/fac_lane || status=1; \
+	$(SIGNOFF) run signoff/urtica_fac.toml --out $(SIGNOFF_OUT)/urtica_fac || status=1; \
+	exit $$status
+
 # checks run on every landing
 SIGNOFF_CI := build/signoff_ci
 

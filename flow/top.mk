@@ -58,18 +58,20 @@ pictures: $(LANE)/3_place.odb $(TOP)/3_place.odb
 # scan chains, stitched in the lane's place step
 .PHONY: lane-scan-chains lane-scan-flush lane-scan-flush-fault
 LANE_CHAINS := $(LANE)/scan_chains.txt
+# the placed database in CI, the final one in make signoff
+LANE_FLUSH_DB ?= $(LANE)/3_place.odb
 
-lane-scan-chains: $(LANE)/3_place.odb
+lane-scan-chains: $(LANE_FLUSH_DB)
 	@test -s $(LANE_CHAINS) || (echo "FAIL $(LANE_CHAINS) is missing"; false)
 	@grep '^chain' $(LANE_CHAINS)
 
 lane-scan-flush: lane-scan-chains
-	python3 scripts/scan_flush.py --database $(LANE)/3_place.odb --chains $(LANE_CHAINS) --work build/scan_flush/lane
+	python3 scripts/scan_flush.py --database $(LANE_FLUSH_DB) --chains $(LANE_CHAINS) --work build/scan_flush/lane
 
 # the flush must fail on a chain that skips one flop
 lane-scan-flush-fault: lane-scan-chains
 	@mkdir -p build/scan_flush
-	@if python3 scripts/scan_flush.py --database $(LANE)/3_place.odb --chains $(LANE_CHAINS) --work build/scan_flush/fault \
+	@if python3 scripts/scan_flush.py --database $(LANE_FLUSH_DB) --chains $(LANE_CHAINS) --work build/scan_flush/fault \
 	    --skip 3 100 > build/scan_flush/fault.log 2>&1; \
 	  then echo "scan flush passed a chain that skips a flop"; false; \
 	  else grep -E 'now shifts|FAIL' build/scan_flush/fault.log; echo "scan flush failed on the broken chain, as it must"; fi
@@ -82,7 +84,7 @@ top-cts: $(TOP)/4_cts.odb $(TOP)/reports/4_cts_slack.txt
 top-route: $(TOP)/5_route.odb $(TOP)/reports/5_route_slack.txt
 top-final: $(TOP)/6_final.gds
 
-$(TOP)/stamps/cts: $(TOP)/3_place.odb $(LANE_VIEW_FILES) flow/scripts/4_cts.tcl flow/sdc/urtica_fac.sdc $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
+$(TOP)/stamps/cts: $(TOP)/3_place.odb $(LANE_VIEW_FILES) flow/scripts/4_cts.tcl flow/scripts/top_cts_fix.tcl flow/sdc/urtica_fac.sdc $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
 	$(stamp)
 
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts
@@ -90,11 +92,16 @@ $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 	  || (tail -n 20 $(TOP)/logs/4_cts.log; false)
 	cat $(TOP)/reports/cts_clock.txt
 
-$(TOP)/stamps/route: $(TOP)/4_cts.odb $(LANE_VIEW_FILES) flow/scripts/5_route.tcl flow/sdc/urtica_fac.sdc $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
+$(TOP)/stamps/route: $(TOP)/4_cts.odb $(LANE_VIEW_FILES) flow/scripts/5_route.tcl flow/scripts/top_route_setup.tcl flow/sdc/urtica_fac.sdc $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
 	$(stamp)
 
+# The top's detailed routing takes about 20 GB at any thread count and most of the build's time,
+# so it runs alone at a thread count of its own, pinned like the rest.
+TOP_ROUTE_THREADS := 12
+
 $(TOP)/5_route.odb: $(TOP)/stamps/route
-	$(TOP_PHYS_ENV) /usr/bin/time -f "route %e s %M kB" $(OPENROAD) flow/scripts/5_route.tcl -log $(TOP)/logs/5_route.log > /dev/null \
+	$(TOP_PHYS_ENV) OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) /usr/bin/time -f "route %e s %M kB" \
+	  openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/scripts/5_route.tcl -log $(TOP)/logs/5_route.log > /dev/null \
 	  || (tail -n 20 $(TOP)/logs/5_route.log; false)
 	cat $(TOP)/reports/route_slack.txt
 

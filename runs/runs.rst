@@ -119,3 +119,14 @@ from the clock tree and global routing on, so those columns are empty until then
      - 63,125
      - 9,028
      - :doc:`r08_top_clock_tree`
+   * - r09
+     - lane
+     - sign-off
+     - +46.5 (sign-off)
+     - 0
+     - +3.4 (FF, sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 24,823
+     - 3,913
+     - :doc:`r09_lane_signoff`

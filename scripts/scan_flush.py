@@ -35,7 +35,7 @@ def write_netlist(database, netlist, work):
     script = os.path.join(work, "write_netlist.tcl")
     with open(script, "w") as handle:
         handle.write(f"read_db {database}\n")
-        handle.write(f"write_verilog -remove_cells {{TAPCELL*}} {netlist}\n")
+        handle.write(f"write_verilog -remove_cells {{TAPCELL* FILLER* DECAP*}} {netlist}\n")
     subprocess.run(["openroad", "-no_init", "-exit", "-threads", "4", script],
                    stdout=open(os.path.join(work, "write_netlist.log"), "w"), stderr=subprocess.STDOUT, check=True)
 

@@ -46,6 +46,8 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
 set routing_adjustment 0.25
+# M6 capacity, clock-net rules and overflow handling of the top
+set route_setup_script flow/scripts/top_route_setup.tcl
 
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
@@ -54,6 +56,8 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_lead 60
 set hold_margin 15
 set hold_modes {shift capture}
+# delay buffers on the pins that repair_timing leaves missing hold
+set cts_fix_script flow/scripts/top_cts_fix.tcl
 
 # repair on the global routes
 set route_repair 1

@@ -111,6 +111,25 @@ foreach inst $lanes {
     -orientation $orient
 }
 
+# The channels between the outer and inner lanes hold only the repeaters of the outer lanes'
+# buses. A soft blockage keeps the global placer's spine cells out of them, where every net to
+# the spine would cross an inner lane outside its M6 bands, but lets repair and legalization
+# put buffers there.
+foreach west {0 2} {
+  foreach inst $lanes {
+    if {[$inst getName] eq "u_lane$west"} {
+      set west_box [$inst getBBox]
+    } elseif {[$inst getName] eq "u_lane[expr {$west + 1}]"} {
+      set east_box [$inst getBBox]
+    }
+  }
+  set blockage [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] \
+    [$west_box yMax]]
+  $blockage setSoft
+  puts [format "floorplan: channel u_lane%d to u_lane%d, %.3f um, soft blockage" $west [expr {$west + 1}] \
+    [expr {([$east_box xMin] - [$west_box xMax]) / double($dbu)}]]
+}
+
 # staging row across the middle of the spine, pairs facing their pin channels
 set staging_x [expr {$spine_llx + $side}]
 set staging_y [expr {$core_lly + ($core_height - $staging_height) / 2}]

@@ -11,6 +11,41 @@ set block [ord::get_db_block]
 
 # global placement
 global_placement -density 0.6 -timing_driven -routability_driven
+
+# The scan ports of the outer lanes stand over the channels, which the soft blockage keeps the
+# global placer out of, so their port buffers are put in the channel beside their port. Otherwise
+# each would sit in the spine and its net to the port would run along the die's edge over a lane.
+set dbu [$block getDbUnitsPerMicron]
+set channels {}
+foreach pair {{u_lane0 u_lane1} {u_lane2 u_lane3}} {
+  lassign $pair west east
+  lappend channels [list [[[$block findInst $west] getBBox] xMax] [[[$block findInst $east] getBBox] xMin]]
+}
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set inside 0
+  foreach channel $channels {
+    lassign $channel low high
+    if {$x > $low && $x < $high} {
+      set inside 1
+    }
+  }
+  if {!$inside} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set y [expr {[$box yMin] > [$core yMax] ? [$core yMax] - [[$inst getMaster] getHeight] : [$core yMin]}]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "place: $moved port buffers moved into the channels beside their ports"
 source flow/scripts/scan_stitch.tcl
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */[join $tie_low /]] 0]
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */[join $tie_high /]] 0]
@@ -23,13 +58,27 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 read_constraints func
 
+# Repair puts buffers along the outer lanes' nets, some of them over an inner lane, whose nearest
+# legal site is in a channel or the spine, up to half a lane's width away. The legalizer may move a
+# cell that far (x and y in um).
+set max_displacement {100 60}
+
+detailed_placement -max_displacement $max_displacement
+
+# Buffers that the legalizer moved off an inner lane leave long wires behind them, so electrical
+# repair runs once more on the legal placement.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+read_constraints func
+detailed_placement -max_displacement $max_displacement
+
 # setup repair on the legal placement
-detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
 # detailed placement
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
