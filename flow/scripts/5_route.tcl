@@ -43,9 +43,11 @@ foreach corner {slow fast} {
 }
 close $handle
 
-# repair on the global routes, where the placement's estimate was too kind
+# repair on the global routes, where the placement's estimate was too kind: slew and load first,
+# since a net that the router detours can leave a driver far over its limits
 if {[info exists route_repair] && $route_repair} {
   global_route -start_incremental
+  repair_design
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

@@ -158,11 +158,15 @@ foreach inst $staging {
   $blockage setSoft
 }
 
-# length table at the south edge of the middle column, pins facing west
+# Length table at the north edge of the middle column, pins facing west. Over a macro only M6 runs
+# east to west, and between B and C the south band carries the staging read data of both pairs to
+# the output slice: with the table at the south edge that crossing overflowed M6 (r10). The north
+# band's input words run west to east in lane order, so little of it crosses the middle.
 set middle_llx [expr {$staging_x + 2 * $staging_width + $staging_channel}]
 set table_x [expr {($middle_llx + ($middle - $table_width + $macro_channel) / 2)}]
 set table_x [expr {round($table_x / $site_width) * $site_width}]
-place_macro -macro_name [$length_table getName] -location [list $table_x $core_lly] -orientation R0
+set table_y [expr {$core_ury - $table_height}]
+place_macro -macro_name [$length_table getName] -location [list $table_x $table_y] -orientation R0
 set box [$length_table getBBox]
 set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - round($macro_channel * $dbu)}] \
   [$box yMin] [$box xMin] [$box yMax]]

@@ -6,6 +6,20 @@
 # grid's 8.9, so every layer adjustment on M6 only adds overflow there: M6 keeps its full capacity.
 set_global_routing_layer_adjustment M6 0
 
+# The spine's middle column, between staging macros B and C, holds the compactor, which connects
+# to both halves at every height, and over the macros beside it only M6 runs east to west. Its
+# gcells keep their full capacity on M2 to M5 (r10).
+set dbu [$block getDbUnitsPerMicron]
+set middle_west [[[$block findInst {u_staging.g_macro\[1\].u_sram.u_mem}] getBBox] xMax]
+set middle_east [[[$block findInst {u_staging.g_macro\[2\].u_sram.u_mem}] getBBox] xMin]
+set core [$block getCoreArea]
+set middle_region [list [expr {$middle_west / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {$middle_east / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+foreach layer {M2 M3 M4 M5} {
+  set_global_routing_region_adjustment $middle_region -layer $layer -adjustment 0
+}
+puts "route setup: full capacity on M2 to M5 in the middle column $middle_region"
+
 # With overflow left the global router takes the non-default rules off the clock nets one at a
 # time, restarting its extra iterations each time (about 25 nets an hour on the top). The clock
 # nets are routed at default width and spacing from the start.
@@ -17,6 +31,12 @@ foreach net [$block getNets] {
   }
 }
 puts "route setup: non-default rules taken off $ndr_nets nets"
+
+# The clocks are read before global routing, so that the router finds the clock nets and routes
+# them first on the clock layers. Without them it took the tree's nets for signals (GRT-0019, 0 clock
+# nets), and a leaf net detoured round the congestion gave 122 ps on one buffer and -75.9 ps of hold at
+# FF on the global routes (r10).
+read_constraints func
 
 # The global router's overflow over the bands is its own model's, so routing goes on with it and
 # the detailed router, which sees every track, settles it; the overflow is reported either way.
