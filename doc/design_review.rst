@@ -59,7 +59,7 @@ First review
      - high
      - Plain-write models with the kit's pins, named as the macros' models at both levels.
      - every bench run on RTL and netlist, BIST netlist simulation
-     - RTL passed, netlist open
+     - RTL passed, lane netlist passed (r09), top netlist open
    * - R7
      - Counting written entries lets four chunks pass a full length table.
      - high
@@ -72,14 +72,14 @@ First review
      - TAP state and instruction flops reset by ``jtag_trst_n``, start accepted only while disabled and
        idle.
      - bench runs ``tap`` and ``bist``, TAP netlist simulation
-     - RTL passed, netlist open
+     - RTL passed, netlist open (the TAP is at the top)
    * - R9
      - The register port's 4.5 ns and the TAP's 20 ns budgets leave negative time at test periods.
      - medium
      - Functional budgets bind ``func`` and ``bist``, every port is held to 30% of the test period in
        ``shift`` and ``capture``.
      - sign-off timing in four modes at both levels
-     - open
+     - lane passed (r09), top open
    * - R10
      - Clearing ``ENABLE`` mid-chunk and writing new geometry mixes old quads with the new geometry.
      - medium
@@ -92,7 +92,7 @@ First review
      - A branch is one domain at one level behind one clock gate or none. Branches stay together and
        every change has a ``DLLx1``.
      - chain script on the final netlist, shift hold at FF
-     - lane passed (r06), top open
+     - lane passed (r09), top open
    * - R12
      - TDO launched on the falling edge against a 20 ns output delay before the next rising edge has no
        time.
@@ -112,7 +112,7 @@ First review
      - medium
      - Macro clock pins hung on the register tree with a planned early offset, checked at FF.
      - hold-buffer area script, sign-off hold at FF
-     - lane passed (r06), top open
+     - lane passed (r09), top open (6.05% after the tree, r10)
 
 Second review
 -------------

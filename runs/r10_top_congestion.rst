@@ -79,3 +79,44 @@ a ``BUFx5`` with 1,129 ps behind a net of 112 fF.
 The length table now stands at the north end of the middle column. On the placed database the
 column's overflow moved north (1,084, y = 100 to 147 um) and fell in total (1,781 over the die, without
 the clock tree), since the compactor in that column connects both ways at every height.
+
+The build of record
+-------------------
+
+Commit ``c75fbcf``, lane views of r09, all stages at four threads but detailed routing at twelve:
+
+.. code-block:: none
+
+   floorplan 18.59 s, place 820.91 s, cts 607.63 s
+   place: 84 port buffers moved into the channels beside their ports
+   scan_stitch: 10639 flops in 43 chains of 247 to 248, 124 lockup latches
+   func     setup worst slack 3.1 ps, total negative slack 0.0 ps (slow corner)
+   func     slew, capacitance and fanout violations 24, 0, 0
+   hold fix: 7 buffers on 2 pins
+   hold buffers 7567, 551.6 um2, 6.05% of 9114.8 um2 standard cell area
+
+After the tree, each mode in a session of its own:
+
+.. code-block:: none
+
+   func     slow setup worst slack   -33.0 ps, hold worst slack    15.5 ps
+   func     fast setup worst slack   176.2 ps, hold worst slack    -2.2 ps
+   shift    fast setup worst slack  3692.4 ps, hold worst slack    11.5 ps
+   capture  fast setup worst slack  1292.4 ps, hold worst slack    -2.2 ps
+
+Global routing, with the clocks read and M2 to M5 at full capacity in the middle column:
+
+.. code-block:: none
+
+   [INFO GRT-0019] Found 1706 clock nets.
+   global route overflow markers 1915
+   func slow setup worst slack -136.5 ps, hold worst slack -7.5 ps (global routes)
+   func fast setup worst slack 126.5 ps, hold worst slack -45.8 ps (global routes)
+
+The overflow (2,711 in all) stands in the middle column's north end, around the length table (1,800), and
+over ``u_lane1``'s bands (about 450); none is left over ``u_lane2``. The repair on the global routes and
+detailed routing were running, the repair alone for over half an hour on one thread, when this record
+was written.
+
+.. image:: pictures/top_r10_cts.png
+   :width: 900

@@ -130,3 +130,14 @@ from the clock tree and global routing on, so those columns are empty until then
      - 24,823
      - 3,913
      - :doc:`r09_lane_signoff`
+   * - r10
+     - top
+     - global route
+     - -136.5 (global routes)
+     -
+     - -45.8 (FF, global routes)
+     - 1,915 gcells
+     -
+     - 52,917 (placed)
+     - 9,115 (after the tree)
+     - :doc:`r10_top_congestion`

@@ -16,37 +16,40 @@ and the scan test protocol in [doc/test_protocol.rst](doc/test_protocol.rst). Ru
 
 ## State
 
-The design is not signed off. The lane partition has been taken to GDS and through a whole sign-off run,
-and the top to its clock tree. Lane figures come from commit `d7cabdd` (runs r06 and r07), top figures
-and the flow as it stands from commit `99035b0` (run r08), bench figures from the RTL at both.
+The lane partition is signed off; the top is not. Lane figures come from commit `2cd0fea` (run r09), top
+figures and the flow as it stands from commit `c75fbcf` (run r10), bench figures from the RTL at both.
 
-- Lane: routed with no router violation, 26 of 27 sign-off checks pass (slack in all four modes, DRC,
-  LVS, equivalence, crossings, gatesim, coverage, mutants among them). `ir` fails at 1.54% against the
-  lane's 0.6% (r06). The floorplan now keeps supply straps inside the reserved M6 bands, which brought the
-  drop to 0.64% in a trial build (r07), still 0.04 points over. That build also missed hold by 1.9 ps on a
-  scan input, which the stitch's new scan-input buffers are meant to cure, not yet routed.
-- Top: placed with its 43 chains, clock tree built, own target checks pass. After the tree, `func` misses
-  setup by 9.8 ps on one path and the test modes miss hold by 21.5 ps on one reset input. Global routing
-  did not converge (r08), so routing, GDS, flat timing, hand-off views and the top's sign-off are open.
+- Lane: `SIGNOFF PASS fac_lane`, all 27 checks (r09): slack in all four modes at SS and FF, static drop
+  0.56% against 0.6% with three supply-strap pairs in each reserved M6 band, DRC, LVS, equivalence,
+  crossings, gatesim, coverage and mutants among them. Its abstract and its three timing views, one corner a
+  session, are what the top is built on.
+- Top: placed, clock tree built, global routing with overflow left, detailed routing started and not finished
+  when these figures were taken (r10). The top's GDS, flat timing, hand-off views and sign-off have not run.
+
+**RTL freeze.** The RTL is frozen at commit `45f34fa`: no run since called for a change. The lane's outline
+is 97.038 x 145.530 um, the top's die 617.544 x 149.850 um. Line and branch coverage run in CI at both
+levels (lane 100% and 100%, top 99.6% and 98.5%). A later RTL change needs a reason from a report, a review
+finding or a failing test.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | incompressible throughput | at least 15.5 words a cycle | 15.515 | bench run `workload` (RTL) |
 | compressible throughput | 16.0 words a cycle | 16.000 | bench run `compressible` (RTL) |
 | latency, group's last input word to last output word | at most 34 cycles | 31 | bench runs `compressible`, `chunks` (RTL) |
-| lane setup and hold, four modes, SS and FF | 0 ps or more | +46.1 ps setup (SS), +3.0 ps hold (FF) | sign-off, r06 |
-| lane static IR drop | at most 0.6% (the lane's share of 3%) | 1.54%; 0.64% with straps in the bands | sign-off, r06 and r07 (estimates, typical-only SRAM views) |
-| lane DRC, LVS, routing | no violation | none | sign-off, r06 |
-| lane cells | planned 23,000 | 21,418 synthesis, 24,759 placed | sign-off, r06 |
-| lane outline and utilization | 1.5:1 at 46% | 97.0 x 145.5 um, 46.06% at the floorplan | r04, r06 |
-| top setup after the clock tree, SS | 0 ps or more | -9.8 ps (one path) | r08 |
-| top hold after the clock tree, FF | 0 ps or more | +7.1 ps `func`, -21.5 ps `shift` and `capture` | r08 |
+| lane setup and hold, four modes, SS and FF | 0 ps or more | +46.5 ps setup (SS), +3.4 ps hold (FF) | sign-off, r09 |
+| lane static IR drop | at most 0.6% (the lane's share of 3%) | 0.56% | sign-off, r09 (estimate, typical-only SRAM views) |
+| lane DRC, LVS, routing | no violation | none | sign-off, r09 |
+| lane cells | planned 23,000 | 21,418 synthesis, 24,823 final | sign-off and own target check, r09 |
+| lane outline and utilization | 1.5:1 at 46% | 97.0 x 145.5 um, 46.06% at the floorplan | r09 |
+| top setup after the clock tree, SS | 0 ps or more | -33.0 ps `func` | r10 |
+| top hold after the clock tree, FF | 0 ps or more | -2.2 ps `func` and `capture`, +11.5 ps `shift` | r10 |
+| top global routing | no overflow | 1,915 overflow gcells (2,711 in all), in the spine's middle column and over the inner lanes | r10 |
 | top cells at synthesis (lanes as blocks) | planned 16,000, size bar 48,000 logic cells | 49,105 | r08 |
-| top die and channels | about 620 x 150 um, channels at most 12 um | 617.5 x 149.9 um, widest channel 11.8 um | r08 |
-| SLVT share | at most 28% of instances | lane 0.74%, top 0.95% | own target checks, r06 and r08 |
-| hold buffers | under 10% of cell area | lane 3.59%, top 6.99% | own target checks, r06 and r08 |
-| scan chains | lengths within 2% | 21 lane and 43 top chains of 247 to 248 flops, 0.40% | own target checks, flush simulations |
-| line and branch coverage | at least 90% | lane 100% and 100%; top passed | `signoff --only coverage` in CI |
+| top die and channels | about 620 x 150 um, channels at most 12 um | 617.5 x 149.9 um, 11.7 um channels | r10 |
+| SLVT share | at most 28% of instances | lane 0.69%, top 0.1% after placement | own target check r09, place report r10 |
+| hold buffers | under 10% of cell area | lane 3.62%, top 6.05% | own target check r09, tree report r10 |
+| scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 247 to 248 | own target check r09, stitch r10 |
+| line and branch coverage | at least 90% | lane 100% and 100%, top 99.6% and 98.5% | `signoff --only coverage` (also in CI) |
 | mutants caught | 26 of 30, 14 of 20 in control | lane 27 and 17; top 25 (pending) and 18 | `signoff --only mutants` in CI |
 | top routing, IR drop, DRC, LVS, flat timing | sign-off | not run | open |
 
@@ -76,12 +79,17 @@ Stages, each saving its database under `build/` and rerunning when the content o
 | `top-synth` `top-floorplan` `top-place` `top-cts` `top-route` `top-final` | top databases and GDS with the lane merged |
 | `flat-timing` | both netlists with their parasitics in `sta`, four modes at SS and FF |
 | `handoff` | GDS, netlists, SPEF, LEF, Liberty, constraints, chain definitions and test protocol of both levels |
+| `signoff` | every level from a clean checkout to GDS, the own checks below with their bad inputs, the hand-off and `signoff run` at both levels |
 
 Own checks of what sign-off does not measure, each with a `-fault` twin that must fail on a planted
 defect: `lane-check` (floorplan), `lane-targets` and `top-targets` (SLVT share, hold-buffer area, clock
 arrivals, chain balance, lockups, pin edges, channels, layers), `lane-scan-flush` and `top-scan-flush`
-(shift through every chain in Icarus), `reset-check` and `flat-timing`. The last has not run yet, since
-the top is not routed.
+(shift through every chain in Icarus; in CI on the placed lane, in `make signoff` on each level's final
+netlist), `reset-check` and `flat-timing`. On the lane, the target checks and the scan flush on the final
+netlist pass with their bad inputs failing (r09). `flat-timing` and the top's checks on its final
+database have not run, since the top is not routed.
+
+The top's detailed routing runs at 12 threads and takes about 20 GB; every other stage runs at 4.
 
 ## Layout
 
@@ -98,15 +106,15 @@ the top is not routed.
 
 ## Open items
 
-- Lane IR drop: 0.64% with two strap pairs in each band, against 0.6%. A third pair in each band is the
-  next step (`band_straps` in `flow/config/fac_lane.tcl`); the lane has not been rebuilt with the current
-  floorplan and stitch.
-- Top global routing does not converge on M2 to M7 (r08). Nothing after it has run at the top:
-  detailed routing, GDS, flat timing, the hand-off views and the top's sign-off.
-- Top timing after the tree: one `func` setup path (-9.8 ps) and the `cfg_rst_n` hold in the test modes
-  (-21.5 ps), which hold repair sees but does not buffer (r08). The route stage's repair on the global
-  routes is written but has not run.
+- Top routing: the global router leaves overflow in the spine's middle column around the length table
+  and over the inner lanes' bands, where it counts about half the M6 tracks that the grid has (r10).
+  Detailed routing is started with that overflow. A placement of the length table at mid-height of the
+  middle column, where the staging macros already close M2 and M4 to east-west wires, is being tried.
+- Nothing after routing has run at the top: GDS, flat timing, hand-off views, the top's target checks
+  and scan flush on the final netlist, and the top's sign-off (with it the netlist simulations of scan,
+  BIST and the TAP at the top). `make signoff` runs them all.
+- Top timing on the global routes before repair: -136.5 ps setup at SS, -45.8 ps hold at FF (`func`).
 - The TDO flop is not on a chain (doc/test_protocol.rst).
 - Top mutants: 25 of 30 against 26, listed in `signoff/pending` with the survivors' reasons.
-- The top's cell count is above the plan's 16,000, see run r02.
-- The RTL is not frozen while the top is open.
+- The top's cell count is above the plan's 16,000, see run r02. The locked limits plan 46,000 cells
+  for the lane and 32,000 for the top, twice the specification's estimates.
