@@ -367,12 +367,12 @@ repeaters only in the channels. The line-buffer macros sit in the half away from
 north edge and bank 1 along the south edge, in R0 so that their M4 pins and supply stripes keep the
 preferred direction, each with a pin-access channel on its pin side.
 
-The spine carries the input slice, distributor, register block, TAP and length table in its north band,
-the staging macros in one row across its middle, and the staging read side and output slice in its south
-band. Pair 0 (A MY, B R0) faces one pin channel and pair 1 (C MY, D R0) another, with the compactor and
-crossbar between B and C. The length table stands at the north end of that middle column, since over a
-macro only M6 runs east to west and the south band's read data of both pairs cross the middle to the
-output slice.
+The spine carries the input slice, distributor, register block and TAP in its north band, the staging
+macros in one row across its middle, and the staging read side and output slice in its south band. Pair 0
+(A MY, B R0) faces one pin channel and pair 1 (C MY, D R0) another, with the compactor and crossbar between
+B and C. The length table stands in that middle column at the staging row's height: over a macro only M6
+runs east to west, so M2 and M4 cross the spine only in its north and south bands, and the table, at
+either end of the column, would close one of them.
 
 The lane grid has rails on M1 and M2 and straps up to M6, where its supply pins are. The top joins them
 with M7 straps and carries a mesh on M8 and M9, fed from bumps at a 50 um pitch, VDD and VSS in a

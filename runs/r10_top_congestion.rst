@@ -114,9 +114,26 @@ Global routing, with the clocks read and M2 to M5 at full capacity in the middle
    func fast setup worst slack 126.5 ps, hold worst slack -45.8 ps (global routes)
 
 The overflow (2,711 in all) stands in the middle column's north end, around the length table (1,800), and
-over ``u_lane1``'s bands (about 450); none is left over ``u_lane2``. The repair on the global routes and
-detailed routing were running, the repair alone for over half an hour on one thread, when this record
-was written.
+over ``u_lane1``'s bands (about 450); none is left over ``u_lane2``. The repair on the global routes ran
+for over half an hour on one thread and was stopped, since the next probe showed a better floorplan.
+
+Length table at mid-height
+--------------------------
+
+Over a macro only M6 runs east to west, so M2 and M4 cross the spine only in its north and south bands,
+above and below the staging row. At either end of the middle column the table closes one of those two
+ways. At mid-height (y = 54 to 96 um), beside B and C, it closes nothing that the staging row leaves
+open. A probe with the same scripts otherwise (floorplan, place and tree at three threads in a separate
+work tree, then global routing as above):
+
+.. code-block:: none
+
+   table at the north end (build of record):  1915 overflow gcells, 2711 in all, 1800 around the table
+   table at mid-height (probe):                604 overflow gcells,  672 in all, 119 in the middle column
+   worst setup -195.6 ps at SS (m_axis_tready into m_axis_tdata[406]), worst hold +25.5 ps at FF
+
+The floorplan now places the table at mid-height, and the build of record was started again from the
+floorplan with it. Its routing had not finished when this record was written.
 
 .. image:: pictures/top_r10_cts.png
    :width: 900

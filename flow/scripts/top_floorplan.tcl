@@ -158,14 +158,16 @@ foreach inst $staging {
   $blockage setSoft
 }
 
-# Length table at the north edge of the middle column, pins facing west. Over a macro only M6 runs
-# east to west, and between B and C the south band carries the staging read data of both pairs to
-# the output slice: with the table at the south edge that crossing overflowed M6 (r10). The north
-# band's input words run west to east in lane order, so little of it crosses the middle.
+# Length table at mid-height of the middle column, pins facing west. Over a macro only M6 runs east
+# to west, so M2 and M4 cross the spine only in its north and south bands, above and below the
+# staging row. At either end of the middle column the table closed one of those two ways, and the
+# compactor there connects both ways: 2,371 of overflow at the south end, 1,800 at the north end. At
+# mid-height, beside B and C, it closes nothing that the staging row leaves open (672 in all, r10).
 set middle_llx [expr {$staging_x + 2 * $staging_width + $staging_channel}]
 set table_x [expr {($middle_llx + ($middle - $table_width + $macro_channel) / 2)}]
 set table_x [expr {round($table_x / $site_width) * $site_width}]
-set table_y [expr {$core_ury - $table_height}]
+set row_height 0.27
+set table_y [expr {round(($core_lly + ($core_height - $table_height) / 2) / $row_height) * $row_height}]
 place_macro -macro_name [$length_table getName] -location [list $table_x $table_y] -orientation R0
 set box [$length_table getBBox]
 set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - round($macro_channel * $dbu)}] \

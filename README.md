@@ -17,14 +17,17 @@ and the scan test protocol in [doc/test_protocol.rst](doc/test_protocol.rst). Ru
 ## State
 
 The lane partition is signed off; the top is not. Lane figures come from commit `2cd0fea` (run r09), top
-figures and the flow as it stands from commit `c75fbcf` (run r10), bench figures from the RTL at both.
+figures from commit `c75fbcf` (run r10), bench figures from the RTL at both. The flow as it stands differs
+from `c75fbcf` only in the length table's place (r10).
 
 - Lane: `SIGNOFF PASS fac_lane`, all 27 checks (r09): slack in all four modes at SS and FF, static drop
   0.56% against 0.6% with three supply-strap pairs in each reserved M6 band, DRC, LVS, equivalence,
   crossings, gatesim, coverage and mutants among them. Its abstract and its three timing views, one corner a
   session, are what the top is built on.
-- Top: placed, clock tree built, global routing with overflow left, detailed routing started and not finished
-  when these figures were taken (r10). The top's GDS, flat timing, hand-off views and sign-off have not run.
+- Top: placed, clock tree built and globally routed with overflow left (r10). The floorplan was changed
+  after that build (length table at mid-height of the middle column); the top was being built again from
+  it when these figures were taken. The top's detailed routing, GDS, flat timing, hand-off views and
+  sign-off have not run.
 
 **RTL freeze.** The RTL is frozen at commit `45f34fa`: no run since called for a change. The lane's outline
 is 97.038 x 145.530 um, the top's die 617.544 x 149.850 um. Line and branch coverage run in CI at both
@@ -43,7 +46,7 @@ finding or a failing test.
 | lane outline and utilization | 1.5:1 at 46% | 97.0 x 145.5 um, 46.06% at the floorplan | r09 |
 | top setup after the clock tree, SS | 0 ps or more | -33.0 ps `func` | r10 |
 | top hold after the clock tree, FF | 0 ps or more | -2.2 ps `func` and `capture`, +11.5 ps `shift` | r10 |
-| top global routing | no overflow | 1,915 overflow gcells (2,711 in all), in the spine's middle column and over the inner lanes | r10 |
+| top global routing | no overflow | 1,915 overflow gcells (2,711 in all) with the length table at the north end; 604 (672) in a probe with it at mid-height | r10 |
 | top cells at synthesis (lanes as blocks) | planned 16,000, size bar 48,000 logic cells | 49,105 | r08 |
 | top die and channels | about 620 x 150 um, channels at most 12 um | 617.5 x 149.9 um, 11.7 um channels | r10 |
 | SLVT share | at most 28% of instances | lane 0.69%, top 0.1% after placement | own target check r09, place report r10 |
@@ -106,10 +109,12 @@ The top's detailed routing runs at 12 threads and takes about 20 GB; every other
 
 ## Open items
 
-- Top routing: the global router leaves overflow in the spine's middle column around the length table
-  and over the inner lanes' bands, where it counts about half the M6 tracks that the grid has (r10).
-  Detailed routing is started with that overflow. A placement of the length table at mid-height of the
-  middle column, where the staging macros already close M2 and M4 to east-west wires, is being tried.
+- Top routing: with the length table at the north end of the spine's middle column the global router
+  left 2,711 of overflow, most of it around the table (r10). With the table at mid-height, where the
+  staging macros already close M2 and M4 to east-west wires, a probe left 672, over the inner lanes'
+  bands, where the router counts about half the M6 tracks that the grid has. The flow now places it so;
+  the top's build from that floorplan had not reached detailed routing when these figures were taken,
+  and detailed routing is started with the overflow that remains.
 - Nothing after routing has run at the top: GDS, flat timing, hand-off views, the top's target checks
   and scan flush on the final netlist, and the top's sign-off (with it the netlist simulations of scan,
   BIST and the TAP at the top). `make signoff` runs them all.
