@@ -132,8 +132,30 @@ work tree, then global routing as above):
    table at mid-height (probe):                604 overflow gcells,  672 in all, 119 in the middle column
    worst setup -195.6 ps at SS (m_axis_tready into m_axis_tdata[406]), worst hold +25.5 ps at FF
 
-The floorplan now places the table at mid-height, and the build of record was started again from the
-floorplan with it. Its routing had not finished when this record was written.
+The floorplan now places the table at mid-height (commit ``853206b``), and the build of record was
+started again from the floorplan with it:
+
+.. code-block:: none
+
+   place 715.46 s
+   func     setup worst slack 5.9 ps, total negative slack 0.0 ps (slow corner)
+   func     slew, capacitance and fanout violations 35, 0, 0
+   hold fix: 4 buffers on 1 pins
+   hold buffers 5507, 401.5 um2, 4.49% of 8950.6 um2 standard cell area
+   func     slow setup worst slack   -14.3 ps, hold worst slack   -50.7 ps
+   func     fast setup worst slack   197.8 ps, hold worst slack   -11.2 ps
+   shift    fast setup worst slack  3672.3 ps, hold worst slack     4.9 ps
+   capture  fast setup worst slack  1272.3 ps, hold worst slack   -11.2 ps
+   global route overflow markers 604
+   func slow setup worst slack -153.0 ps, hold worst slack -105.9 ps (global routes)
+   func fast setup worst slack 19.7 ps, hold worst slack -33.0 ps (global routes)
+
+Its global routes left the same 604 overflow gcells as the probe (672 in all): 374 over ``u_lane1``'s
+bands, 170 over ``u_lane2``'s, 119 in the middle column. The worst hold after the tree is from the
+ungated register tree into a window word behind its clock gate, whose branch comes 120 ps later
+(``u_compactor.fill_column[2]`` to ``u_window.g_row[2].g_word[2].word_q[25]``), which the tree stage's
+last setup repair left at -11.2 ps at FF. The repair on the global routes, detailed routing and all
+after them were running when this record was written.
 
 .. image:: pictures/top_r10_cts.png
    :width: 900

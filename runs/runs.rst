@@ -132,7 +132,7 @@ from the clock tree and global routing on, so those columns are empty until then
      - :doc:`r09_lane_signoff`
    * - r10
      - top
-     - global route
+     - global route (length table north)
      - -136.5 (global routes)
      -
      - -45.8 (FF, global routes)
@@ -140,4 +140,15 @@ from the clock tree and global routing on, so those columns are empty until then
      -
      - 52,917 (placed)
      - 9,115 (after the tree)
+     - :doc:`r10_top_congestion`
+   * - r10
+     - top
+     - global route (length table mid-height)
+     - -153.0 (global routes)
+     -
+     - -105.9 (SS, global routes)
+     - 604 gcells
+     -
+     - 52,945 (placed)
+     - 8,951 (after the tree)
      - :doc:`r10_top_congestion`

@@ -17,17 +17,17 @@ and the scan test protocol in [doc/test_protocol.rst](doc/test_protocol.rst). Ru
 ## State
 
 The lane partition is signed off; the top is not. Lane figures come from commit `2cd0fea` (run r09), top
-figures from commit `c75fbcf` (run r10), bench figures from the RTL at both. The flow as it stands differs
-from `c75fbcf` only in the length table's place (r10).
+figures from commits `c75fbcf` and `853206b` (run r10), bench figures from the RTL at both.
 
 - Lane: `SIGNOFF PASS fac_lane`, all 27 checks (r09): slack in all four modes at SS and FF, static drop
   0.56% against 0.6% with three supply-strap pairs in each reserved M6 band, DRC, LVS, equivalence,
   crossings, gatesim, coverage and mutants among them. Its abstract and its three timing views, one corner a
   session, are what the top is built on.
-- Top: placed, clock tree built and globally routed with overflow left (r10). The floorplan was changed
-  after that build (length table at mid-height of the middle column); the top was being built again from
-  it when these figures were taken. The top's detailed routing, GDS, flat timing, hand-off views and
-  sign-off have not run.
+- Top: placed, clock tree built and globally routed with overflow left (r10), twice: with the length
+  table at the north end of the spine's middle column (commit `c75fbcf`, the figures below unless named),
+  and at mid-height (commit `853206b`, overflow 672 against 2,711). The second build was in its repair on
+  the global routes when these figures were taken. The top's detailed routing, GDS, flat timing, hand-off
+  views and sign-off have not run.
 
 **RTL freeze.** The RTL is frozen at commit `45f34fa`: no run since called for a change. The lane's outline
 is 97.038 x 145.530 um, the top's die 617.544 x 149.850 um. Line and branch coverage run in CI at both
@@ -46,7 +46,8 @@ finding or a failing test.
 | lane outline and utilization | 1.5:1 at 46% | 97.0 x 145.5 um, 46.06% at the floorplan | r09 |
 | top setup after the clock tree, SS | 0 ps or more | -33.0 ps `func` | r10 |
 | top hold after the clock tree, FF | 0 ps or more | -2.2 ps `func` and `capture`, +11.5 ps `shift` | r10 |
-| top global routing | no overflow | 1,915 overflow gcells (2,711 in all) with the length table at the north end; 604 (672) in a probe with it at mid-height | r10 |
+| top global routing | no overflow | 1,915 overflow gcells (2,711 in all) with the length table at the north end; 604 (672) with it at mid-height | r10 |
+| top timing on the global routes, before their repair | 0 ps or more | -153.0 ps setup at SS, -105.9 ps hold at SS, -33.0 ps at FF (`func`, table at mid-height) | r10 |
 | top cells at synthesis (lanes as blocks) | planned 16,000, size bar 48,000 logic cells | 49,105 | r08 |
 | top die and channels | about 620 x 150 um, channels at most 12 um | 617.5 x 149.9 um, 11.7 um channels | r10 |
 | SLVT share | at most 28% of instances | lane 0.69%, top 0.1% after placement | own target check r09, place report r10 |
@@ -111,14 +112,15 @@ The top's detailed routing runs at 12 threads and takes about 20 GB; every other
 
 - Top routing: with the length table at the north end of the spine's middle column the global router
   left 2,711 of overflow, most of it around the table (r10). With the table at mid-height, where the
-  staging macros already close M2 and M4 to east-west wires, a probe left 672, over the inner lanes'
-  bands, where the router counts about half the M6 tracks that the grid has. The flow now places it so;
-  the top's build from that floorplan had not reached detailed routing when these figures were taken,
-  and detailed routing is started with the overflow that remains.
+  staging macros already close M2 and M4 to east-west wires, 672 remain, most over the inner lanes'
+  bands, where the router counts about half the M6 tracks that the grid has. Detailed routing is started
+  with that overflow; the build had not reached it when these figures were taken.
 - Nothing after routing has run at the top: GDS, flat timing, hand-off views, the top's target checks
   and scan flush on the final netlist, and the top's sign-off (with it the netlist simulations of scan,
-  BIST and the TAP at the top). `make signoff` runs them all.
-- Top timing on the global routes before repair: -136.5 ps setup at SS, -45.8 ps hold at FF (`func`).
+  BIST and the TAP at the top). `make signoff` runs them all; it has not run whole yet.
+- Top timing on the global routes before their repair: -153.0 ps setup and -105.9 ps hold at SS (`func`).
+  After the tree, hold misses by 11.2 ps at FF from the ungated register tree into the compactor's gated
+  window words, whose branch comes 120 ps later.
 - The TDO flop is not on a chain (doc/test_protocol.rst).
 - Top mutants: 25 of 30 against 26, listed in `signoff/pending` with the survivors' reasons.
 - The top's cell count is above the plan's 16,000, see run r02. The locked limits plan 46,000 cells
