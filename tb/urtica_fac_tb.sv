@@ -966,6 +966,58 @@ module urtica_fac_tb;
       note($sformatf("%s: BIST passed after %0d polls", what, polls));
     endtask
 
+    // BIST run with stuck cells in three macros
+    // The cells live in the memory models and are removed before the memories carry data again.
+    task bist_stuck_cells();
+      bist_t       status;
+      bist_t       again;
+      logic [20:0] wanted;
+      int          polls;
+      shut_down();
+      settle("before a run with stuck cells");
+      wanted = '0;
+
+      // lane 0 bank 1 words 0 and 1, lane 3 bank 0 words 2 and 3, length table
+      place_stuck_cell("u_lane0.u_line_buffer.u_sram2.u_mem", 8'h3C, 17, 1'b0);
+      wanted[4 * 0 + 2 * 1 + 0] = 1'b1;
+      place_stuck_cell("u_lane3.u_line_buffer.u_sram1.u_mem", 8'hA5, 50, 1'b1);
+      wanted[4 * 3 + 2 * 0 + 1] = 1'b1;
+      place_stuck_cell("u_length_table.u_sram.u_mem", 8'hD2, 41, 1'b1);
+      wanted[20] = 1'b1;
+
+      bist_start_level(1'b0);
+      bist_start_level(1'b1);
+      tap_instruction(IR_BIST_STATUS);
+      bist_status(status);
+      if (!status.busy || status.done || status.refused)
+        fail($sformatf("stuck cells: done %0d busy %0d refused %0d just after the start, expected busy only", status.done, status.busy, status.refused));
+      polls = 1;
+      while (!status.done && polls < 40) begin
+        if (status.macro_done != '0 || status.macro_fail != '0)
+          fail($sformatf("stuck cells: per-macro bits done %h fail %h before done", status.macro_done, status.macro_fail));
+        bist_status(status);
+        polls++;
+      end
+      if (!status.done) fail("stuck cells: BIST did not finish");
+      if (status.busy || status.refused) fail($sformatf("stuck cells: busy %0d refused %0d with done set", status.busy, status.refused));
+      if (status.macro_done != {MACROS{1'b1}}) fail($sformatf("stuck cells: macro done bits %h, expected all set", status.macro_done));
+      if (status.macro_fail != wanted) fail($sformatf("stuck cells: macro fail bits %h, expected %h", status.macro_fail, wanted));
+      bist_status(again);
+      if (again != status) fail("stuck cells: BIST_STATUS changed after the run ended");
+      fakeram_fault::place.delete();
+      fakeram_fault::entry.delete();
+      fakeram_fault::position.delete();
+      fakeram_fault::value.delete();
+      note($sformatf("stuck cells: fail bits %h after %0d polls", status.macro_fail, polls));
+    endtask
+
+    task place_stuck_cell(input string place, input int entry, input int position, input bit value);
+      fakeram_fault::place.push_back(place);
+      fakeram_fault::entry.push_back(entry);
+      fakeram_fault::position.push_back(position);
+      fakeram_fault::value.push_back(value);
+    endtask
+
     // traffic helpers
     task stream_chunks(input int count, input int row_words, input int chunk_rows, input int kind);
       for (int c = 0; c < count; c++) generator.enqueue_chunk(row_words / 16 * chunk_rows, row_words, 1'b0, kind < 0 ? generator.random_kind() : kind);
@@ -1734,6 +1786,10 @@ module urtica_fac_tb;
       configure(128, 4);
       stream_chunks(4, 128, 4, -1);
       settle("stream after BIST");
+      bist_stuck_cells();
+      configure(128, 4);
+      stream_chunks(2, 128, 4, -1);
+      settle("stream after a run with stuck cells");
 
       // ENABLE written around the start of a run
       found = 1'b0;

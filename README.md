@@ -54,7 +54,7 @@ finding or a failing test.
 | hold buffers | under 10% of cell area | lane 3.62%, top 6.05% | own target check r09, tree report r10 |
 | scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 247 to 248 | own target check r09, stitch r10 |
 | line and branch coverage | at least 90% | lane 100% and 100%, top 99.6% and 98.5% | `signoff --only coverage` (also in CI) |
-| mutants caught | 26 of 30, 14 of 20 in control | lane 27 and 17; top 25 (pending) and 18 | `signoff --only mutants` in CI |
+| mutants caught | 26 of 30, 14 of 20 in control | lane 27 and 17; top 26 and 18 | `signoff --only mutants` in CI |
 | top routing, IR drop, DRC, LVS, flat timing | sign-off | not run | open |
 
 ## Build and test
@@ -122,6 +122,8 @@ The top's detailed routing runs at 12 threads and takes about 20 GB; every other
   After the tree, hold misses by 11.2 ps at FF from the ungated register tree into the compactor's gated
   window words, whose branch comes 120 ps later.
 - The TDO flop is not on a chain (doc/test_protocol.rst).
-- Top mutants: 25 of 30 against 26, listed in `signoff/pending` with the survivors' reasons.
+- Top mutants: 26 of 30. The four survivors (a capture after a write in a line-buffer SRAM wrapper, the
+  length offer's release wait, the spine's lane-BIST timeout, an inverted lane BIST done) change
+  nothing at the ports.
 - The top's cell count is above the plan's 16,000, see run r02. The locked limits plan 46,000 cells
   for the lane and 32,000 for the top, twice the specification's estimates.
