@@ -61,3 +61,7 @@ set cts_fix_script flow/scripts/top_cts_fix.tcl
 
 # repair on the global routes
 set route_repair 1
+
+# The detailed router stops after 30 iterations, so that the overflow it starts with cannot hold the
+# build for its full 64. What is left is written to the route's violation report.
+set detailed_route_args {-droute_end_iter 30}

@@ -44,15 +44,39 @@ foreach corner {slow fast} {
 close $handle
 
 # repair on the global routes, where the placement's estimate was too kind: slew and load first,
-# since a net that the router detours can leave a driver far over its limits
+# since a net that the router detours can leave a driver far over its limits.
+# The global routes' parasitics are read back from a file for each corner, so that the resizer
+# estimates only the nets that it changes, from placement. With the global routes as its source it
+# reroutes each change at once, and with overflow left that took over half an hour for repair_design
+# alone on the top (r11).
 if {[info exists route_repair] && $route_repair} {
-  global_route -start_incremental
+  estimate_parasitics -global_routing -spef_file $out/5_grt.spef
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/5_grt_$corner.spef
+  }
   repair_design
   repair_timing -setup -repair_tns 100
+  if {![info exists hold_modes]} {
+    unset_case_analysis [get_ports scan_en]
+  }
   repair_timing -hold -hold_margin $hold_margin
+  if {[info exists hold_modes]} {
+    foreach mode $hold_modes {
+      read_constraints $mode
+      foreach port [get_ports -quiet {rst_n cfg_rst_n}] {
+        catch {unset_path_exceptions -hold -from $port}
+      }
+      repair_timing -hold -hold_margin $hold_margin
+    }
+    read_constraints func
+  }
   detailed_placement
   check_placement
-  global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+
+  # A full second global route, since with overflow left the incremental one had not ended after
+  # 23 minutes on the top, where the first takes 5 (r11).
+  global_route -congestion_report_file $out/reports/congestion_repair.rpt {*}$global_route_args
   estimate_parasitics -global_routing
   set handle [open $out/reports/route_slack.txt a]
   foreach corner {slow fast} {
@@ -63,7 +87,10 @@ if {[info exists route_repair] && $route_repair} {
 }
 
 # detailed routing
-detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+if {![info exists detailed_route_args]} {
+  set detailed_route_args {}
+}
+detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1 {*}$detailed_route_args
 set violations [drt::detailed_route_num_drvs]
 global_connect
 
