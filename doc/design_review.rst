@@ -59,7 +59,7 @@ First review
      - high
      - Plain-write models with the kit's pins, named as the macros' models at both levels.
      - every bench run on RTL and netlist, BIST netlist simulation
-     - RTL passed, lane netlist passed (r09), top netlist open
+     - RTL passed, lane netlist passed (r09), top final netlist passed (sign-off gatesim, r11)
    * - R7
      - Counting written entries lets four chunks pass a full length table.
      - high
@@ -72,14 +72,14 @@ First review
      - TAP state and instruction flops reset by ``jtag_trst_n``, start accepted only while disabled and
        idle.
      - bench runs ``tap`` and ``bist``, TAP netlist simulation
-     - RTL passed, netlist open (the TAP is at the top)
+     - RTL passed, top final netlist passed (sign-off gatesim runs ``tap`` and ``bist``, r11)
    * - R9
      - The register port's 4.5 ns and the TAP's 20 ns budgets leave negative time at test periods.
      - medium
      - Functional budgets bind ``func`` and ``bist``, every port is held to 30% of the test period in
        ``shift`` and ``capture``.
      - sign-off timing in four modes at both levels
-     - lane passed (r09), top open
+     - lane passed (r09), top failed (r11: -170.9 ps setup at SS in ``func``, -25.3 ps hold at FF)
    * - R10
      - Clearing ``ENABLE`` mid-chunk and writing new geometry mixes old quads with the new geometry.
      - medium
@@ -92,14 +92,15 @@ First review
      - A branch is one domain at one level behind one clock gate or none. Branches stay together and
        every change has a ``DLLx1``.
      - chain script on the final netlist, shift hold at FF
-     - lane passed (r09), top open
+     - lane passed (r09), top chain flush on the final netlist passed, shift hold at FF failed by 25.3 ps at
+       ``u_lane0``'s inputs (r11)
    * - R12
      - TDO launched on the falling edge against a 20 ns output delay before the next rising edge has no
        time.
      - medium
      - TDO stays on the falling edge, its output delay is constrained against that edge.
      - sign-off timing of ``jtag_tdo`` in ``func`` and ``bist``
-     - open
+     - passed (r11: +19.7 ns output setup at SS, +120 ps output hold at FF)
    * - R13
      - With a bitmap cycle before emission, emission ``j`` = 7 reads the plane register after the next
        load.
@@ -112,7 +113,7 @@ First review
      - medium
      - Macro clock pins hung on the register tree with a planned early offset, checked at FF.
      - hold-buffer area script, sign-off hold at FF
-     - lane passed (r09), top open (6.05% after the tree, r10)
+     - lane passed (r09), top hold-buffer area passed (6.15%, r11), top hold at FF failed (-25.3 ps, r11)
 
 Second review
 -------------

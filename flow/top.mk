@@ -95,7 +95,7 @@ $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 $(TOP)/stamps/route: $(TOP)/4_cts.odb $(LANE_VIEW_FILES) flow/scripts/5_route.tcl flow/scripts/top_route_setup.tcl flow/sdc/urtica_fac.sdc $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
 	$(stamp)
 
-# The top's detailed routing takes about 20 GB at any thread count and most of the build's time,
+# The top's detailed routing takes about 29 GB at any thread count and most of the build's time (r11),
 # so it runs alone at a thread count of its own, pinned like the rest.
 TOP_ROUTE_THREADS := 12
 

@@ -152,3 +152,25 @@ from the clock tree and global routing on, so those columns are empty until then
      - 52,945 (placed)
      - 8,951 (after the tree)
      - :doc:`r10_top_congestion`
+   * - r11
+     - top
+     - global route, repaired
+     - -103.2 (global routes)
+     -
+     - +5.5 (SS), -3.8 (FF)
+     - 247 markers
+     -
+     -
+     -
+     - :doc:`r11_top_route`
+   * - r11
+     - top
+     - detailed route, final, sign-off
+     - -170.6
+     - -68,070 (sign-off, 1,180 endpoints)
+     - -25.3 (FF)
+     -
+     - 23
+     - 63,312
+     - 9,159
+     - :doc:`r11_top_route`

@@ -17,3 +17,23 @@ fac_lane,setup_slack_ns,0.046512
 fac_lane,synth_cells,21418
 fac_lane,timed_endpoints,43900
 fac_lane,wire_length_um,205766
+urtica_fac,bench_compressible_words_per_cycle,16
+urtica_fac,bench_cycles,5214
+urtica_fac,bench_incompressible_words_per_cycle,15.515
+urtica_fac,bench_latency_cycles,23
+urtica_fac,bench_steady_end_ns,3927.9
+urtica_fac,bench_steady_start_ns,1815.9
+urtica_fac,cell_area_um2,8966.99
+urtica_fac,core_area_um2,89242.5
+urtica_fac,die_area_um2,92539
+urtica_fac,excepted_endpoints,1202
+urtica_fac,exceptions,17
+urtica_fac,hold_slack_ns,-0.02534
+urtica_fac,max_delays_ns,1
+urtica_fac,multicycles,3
+urtica_fac,period_ns,1
+urtica_fac,power_mw,229.932
+urtica_fac,setup_slack_ns,-0.170942
+urtica_fac,synth_cells,49096
+urtica_fac,timed_endpoints,97336
+urtica_fac,wire_length_um,989326

@@ -101,9 +101,12 @@ if {$design eq "fac_lane"} {
   $lane setPlacementStatus $status
   puts "faults: u_lane1 moved 1 um west"
 
-  # a signal wire on M8
+  # a signal wire on M8, in place of the routed one on a routed database
   set net [[$block findBTerm s_axis_tlast] getNet]
-  set wire [odb::dbWire_create $net]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    set wire [odb::dbWire_create $net]
+  }
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
   $encoder newPath [$tech findLayer M8] ROUTED

@@ -1,9 +1,9 @@
 # The top's routing setup, sourced by the route stage before global routing.
 #
 # Over an inner lane the only horizontal layer open to the top is M6, in the lane's two reserved
-# bands, which carry the outer lane's buses (about 230 nets a band, on about 380 tracks). The
-# global router counts 4 M6 tracks in each 0.57 um gcell of a band (r10), fewer than the track
-# grid's 8.9, so every layer adjustment on M6 only adds overflow there: M6 keeps its full capacity.
+# bands, which carry the outer lane's buses (about 230 nets a band, on about 380 tracks). On the global
+# routes the bands' gcells are nearly full (7 to 9 of 9 tracks in use, r11), so M6 keeps its full
+# capacity.
 set_global_routing_layer_adjustment M6 0
 
 # The spine's middle column, between staging macros B and C, holds the compactor, which connects
