@@ -82,7 +82,7 @@ TOP_MODES := func bist shift capture
 
 top-cts: $(TOP)/4_cts.odb $(TOP)/reports/4_cts_slack.txt
 top-route: $(TOP)/5_route.odb $(TOP)/reports/5_route_slack.txt
-top-final: $(TOP)/6_final.gds
+top-final: $(TOP)/reports/5_eco_slack.txt $(TOP)/6_final.gds
 
 $(TOP)/stamps/cts: $(TOP)/3_place.odb $(LANE_VIEW_FILES) flow/scripts/4_cts.tcl flow/scripts/top_cts_fix.tcl flow/sdc/urtica_fac.sdc $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
 	$(stamp)
@@ -107,12 +107,27 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 
 $(TOP)/reports/%_slack.txt: $(TOP)/%.odb flow/scripts/mode_slack.tcl
 	printf '%s\n' $(TOP_MODES) | xargs -P 4 -I {} env $(TOP_PHYS_ENV) SLACK_DB=$< \
-	  SLACK_SPEF=$(if $(filter 5_route,$*),$(TOP)/5_route.spef) SLACK_MODE={} SLACK_REPORT=$(TOP)/reports/$*_{}.txt \
+	  SLACK_SPEF=$(if $(filter 5_route 5_eco,$*),$(TOP)/$*.spef) SLACK_MODE={} SLACK_REPORT=$(TOP)/reports/$*_{}.txt \
 	  openroad -no_init -exit -threads 1 flow/scripts/mode_slack.tcl -log $(TOP)/logs/$*_{}.log > $(TOP)/logs/$*_slack.out
 	cat $(foreach mode,$(TOP_MODES),$(TOP)/reports/$*_$(mode).txt) > $@
 	cat $@
 
-$(TOP)/stamps/final: $(TOP)/5_route.odb flow/scripts/6_final.tcl $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
+# timing ECO on the routed top: repair with the extracted parasitics, detailed routing of the nets
+# that it changes
+.PHONY: top-eco
+top-eco: $(TOP)/5_eco.odb $(TOP)/reports/5_eco_slack.txt
+
+$(TOP)/stamps/eco: $(TOP)/5_route.odb $(TOP)/5_route.spef $(LANE_VIEW_FILES) flow/scripts/5_eco.tcl flow/scripts/top_route_setup.tcl \
+    flow/sdc/urtica_fac.sdc $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
+	$(stamp)
+
+$(TOP)/5_eco.odb $(TOP)/5_eco.spef &: $(TOP)/stamps/eco
+	$(TOP_PHYS_ENV) OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) /usr/bin/time -f "eco %e s %M kB" \
+	  openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/scripts/5_eco.tcl -log $(TOP)/logs/5_eco.log > /dev/null \
+	  || (tail -n 20 $(TOP)/logs/5_eco.log; false)
+	cat $(TOP)/reports/eco_slack.txt
+
+$(TOP)/stamps/final: $(TOP)/5_eco.odb flow/scripts/6_final.tcl $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
 	$(stamp)
 
 $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/6_final.def &: $(TOP)/stamps/final

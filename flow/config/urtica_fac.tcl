@@ -32,6 +32,9 @@ set scan_flop_map {
 # the partitions own chain ports 0 to 83
 set scan_first_chain 84
 set scan_not_last {*meta_q*}
+# The scan outputs are timed in clk, so every chain ends in a flop clocked from clk. One that ended in
+# a cfg_clk register made a crossing to scan_out[107] that sign-off could not place (r11).
+set scan_out_clock clk
 
 # TDO's flop captures on the falling edge of jtag_tck, so it would shift half a cycle ahead of its
 # neighbours in a chain of rising-edge flops. It stays off the chains.
@@ -53,6 +56,10 @@ set route_setup_script flow/scripts/top_route_setup.tcl
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set macro_clock_buffer BUFx4_ASAP7_75t_L
+# Leaf clusters of at most 25 um across, since leaf nets of the BIST's gated clocks in the spine's
+# middle came out of routing with up to 180 ps of slew at SS (r11) against the 60 ps at TT that
+# sign-off allows.
+set cts_args {-sink_clustering_max_diameter 25}
 set macro_clock_lead 60
 set hold_margin 15
 set hold_modes {shift capture}
@@ -61,6 +68,9 @@ set cts_fix_script flow/scripts/top_cts_fix.tcl
 
 # repair on the global routes
 set route_repair 1
+
+# a timing ECO on the routed database, which the final stage then takes
+set final_source 5_eco
 
 # The detailed router stops after 30 iterations, so that the overflow it starts with cannot hold the
 # build for its full 64. What is left is written to the route's violation report.

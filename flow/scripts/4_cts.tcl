@@ -46,9 +46,12 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-# clock tree
+# clock tree, with a level's own settings where its configuration names them
+if {![info exists cts_args]} {
+  set cts_args {}
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets {*}$cts_args
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints func

@@ -1,6 +1,10 @@
 source flow/scripts/load.tcl
 read_physical
-read_db $out/5_route.odb
+# the routed database, or the timing ECO's where a level's configuration names it
+if {![info exists final_source]} {
+  set final_source 5_route
+}
+read_db $out/$final_source.odb
 set block [ord::get_db_block]
 
 # Plain fillers only, because decap cells placed after routing can break spacing to the wires. Each

@@ -67,6 +67,124 @@ proc serpentine {points} {
   return [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}]
 }
 
+# the clock port at the root of a clock net, through clock gates and clock buffers
+set clock_roots [dict create]
+proc clock_root {net} {
+  global clock_roots
+  set name [$net getName]
+  if {[dict exists $clock_roots $name]} {
+    return [dict get $clock_roots $name]
+  }
+  set root ""
+  set visited 0
+  while {$root eq "" && $visited < 16} {
+    incr visited
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set root [$bterm getName]
+      }
+    }
+    if {$root ne ""} break
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set next ""
+    foreach pin {CLK A} {
+      set iterm [$driver findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    if {$next eq ""} break
+    set net $next
+  }
+  if {$root eq ""} {
+    error "scan_stitch: clock net $name reaches no clock port"
+  }
+  dict set clock_roots $name $root
+  return $root
+}
+
+proc end_in_clock {members port_clock port_index} {
+  global clock_nets
+  set roots [lmap member $members {clock_root [dict get $clock_nets [lindex $member 1]]}]
+  if {[lindex $roots 0] eq $port_clock && [lindex $roots end] eq $port_clock} {
+    return $members
+  }
+
+  # taken as a ring, the chain is cut between two neighbours of the port clock, the last such
+  # place first, so that the chain starts and ends in that clock
+  set count [llength $members]
+  for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+    set next [expr {($index + 1) % $count}]
+    if {[lindex $roots $index] eq $port_clock && [lindex $roots $next] eq $port_clock} {
+      return [concat [lrange $members $next end] [lrange $members 0 [expr {$next - 1}]]]
+    }
+  }
+  error "scan_stitch: chain $port_index has no two neighbouring flops clocked from $port_clock to start and end on"
+}
+
+proc first_stage {inst} {
+  global scan_not_last
+  foreach pattern $scan_not_last {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc good_follower {members index clock} {
+  global muxed
+  if {$index >= [llength $members]} {
+    return 0
+  }
+  lassign [lindex $members $index] inst inst_clock
+  return [expr {$inst_clock eq $clock && ![dict exists $muxed [$inst getName]]}]
+}
+
+# Each first stage without a scan flop of its own branch after it gets the nearest such flop of
+# its branch moved in behind it, one that no other first stage needs.
+proc settle_first_stages {members port_index} {
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set moved 0
+    set count [llength $members]
+    for {set index 0} {$index < $count} {incr index} {
+      lassign [lindex $members $index] inst clock
+      if {![first_stage $inst] || [good_follower $members [expr {$index + 1}] $clock]} continue
+      set best -1
+      for {set distance 2} {$distance < $count && $best < 0} {incr distance} {
+        foreach candidate [list [expr {$index + $distance}] [expr {$index - $distance + 1}]] {
+          if {$candidate < 0 || $candidate >= $count || $candidate == $index} continue
+          if {![good_follower $members $candidate $clock] || [first_stage [lindex $members $candidate 0]]} continue
+          if {$candidate > 0 && [first_stage [lindex $members [expr {$candidate - 1}] 0]]} continue
+          set best $candidate
+          break
+        }
+      }
+      if {$best < 0} {
+        error "scan_stitch: [$inst getName] in chain $port_index has no scan flop of its clock branch to follow it"
+      }
+      set follower [lindex $members $best]
+      set members [lreplace $members $best $best]
+      if {$best < $index} {
+        incr index -1
+      }
+      set members [linsert $members [expr {$index + 1}] $follower]
+      incr moved
+    }
+    if {!$moved} {
+      return $members
+    }
+  }
+  error "scan_stitch: the first stages in chain $port_index did not settle"
+}
+
 # branches in serpentine order of their centres, each walked from the end nearer the last one
 set centres {}
 dict for {clock points} $branches {
@@ -85,6 +203,17 @@ foreach centre [serpentine $centres] {
   lassign [lindex $walk end] -> end_x end_y
   if {abs($end_x - $last_x) + abs($end_y - $last_y) < abs($first_x - $last_x) + abs($first_y - $last_y)} {
     set walk [lreverse $walk]
+  }
+  # a synchronizer's first stage keeps a flop of its own branch on either side, so that a chain
+  # boundary or a change of branch next to it leaves it a follower of its own clock
+  if {[info exists scan_not_last] && [llength $walk] >= 3} {
+    foreach {outer inner} {0 1 end end-1} {
+      if {[first_stage [lindex $walk $outer 0]] && ![first_stage [lindex $walk $inner 0]]} {
+        set swapped [lindex $walk $outer]
+        lset walk $outer [lindex $walk $inner]
+        lset walk $inner $swapped
+      }
+    }
   }
   foreach point $walk {
     lappend order [list [lindex $point 0] $clock]
@@ -161,16 +290,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   incr first $length
   set port_index [expr {$first_chain + $chain}]
 
-  # A synchronizer's first stage that ends a chain would drive the scan output buffer, which the
-  # crossing check reads as a second fanout. Such a flop trades places with its predecessor.
+  # The scan ports are timed in one clock, so a chain that would start or end in another clock's
+  # flop is rotated to start and end in that clock: where it ended in a cfg_clk register (r11), the
+  # path to its scan output was an undeclared crossing, and the ports at such ends had their hold
+  # checks cut by the false paths between the clocks.
+  if {[info exists scan_out_clock]} {
+    set members [end_in_clock $members $scan_out_clock $port_index]
+  }
+
+  # A synchronizer's first stage may feed only the next flop of its own clock branch: a lockup latch,
+  # a scan multiplexer or the scan output buffer after it would be a second fanout to the crossing
+  # check. Such a flop trades places with its predecessor.
   if {[info exists scan_not_last]} {
-    set tail [[lindex $members end 0] getName]
-    foreach pattern $scan_not_last {
-      if {[string match $pattern $tail]} {
-        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
-        break
-      }
-    }
+    set members [settle_first_stages $members $port_index]
   }
 
   # the port gets its own buffer too, as every port must

@@ -320,8 +320,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 8.0 -offset 2.0
+# The M8 and M9 mesh carries the whole die's current from the bumps, so its straps stand at 6.4 um,
+# a quarter of each layer for each supply. At 8 um the drop was 4.41% against 1.8% (r11).
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -342,8 +344,10 @@ foreach obstruction $band_blocks {
 }
 
 # Feed points for sign-off, from bumps at a 50 um pitch centred on the die, VDD and VSS in a
-# checkerboard. Each bump is taken as a 16 um pad over the M9 straps of its own net, with one
-# point on each such strap, since a single point a bump overstates the drop on the thin M9.
+# checkerboard, as many rows and columns as the die holds at that pitch (three rows of twelve).
+# Each bump is a 16 um pad over the M9 straps of its own net, so the supply pin under it is the
+# piece of each such strap that the pad covers. With one 1.6 um square a strap and two rows the
+# drop was 4.41% (r11), most of it in spreading from the small feed points through the thin M9.
 set bump_pitch 50.0
 set pad 16.0
 set m9 [[$db getTech] findLayer M9]
@@ -357,8 +361,8 @@ foreach net {VDD VSS} {
     }
   }
 }
-set columns [expr {int($die_width / $bump_pitch)}]
-set bump_rows [expr {int($die_height / $bump_pitch)}]
+set columns [expr {max(1, round($die_width / $bump_pitch))}]
+set bump_rows [expr {max(1, round($die_height / $bump_pitch))}]
 set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set first_y [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 set handle [open $out/reports/power_sources.toml w]
@@ -384,12 +388,14 @@ foreach net {VDD VSS} {
         if {abs($center - $x) <= $pad / 2 && $y >= $low && $y <= $high} {
           lappend points [format {["M9", %.3f, %.3f]} $center $y]
 
-          # a supply pin on the strap under the bump
+          # a supply pin on the piece of the strap under the pad
           set half [expr {int(0.8 * $dbu)}]
+          set reach [expr {int($pad / 2 * $dbu)}]
           set pin [odb::dbBPin_create $bterm]
           $pin setPlacementStatus FIRM
-          odb::dbBox_create $pin $m9 [expr {int($center * $dbu) - $half}] [expr {int($y * $dbu) - $half}] \
-            [expr {int($center * $dbu) + $half}] [expr {int($y * $dbu) + $half}]
+          odb::dbBox_create $pin $m9 [expr {int($center * $dbu) - $half}] \
+            [expr {max(int($low * $dbu), int($y * $dbu) - $reach)}] [expr {int($center * $dbu) + $half}] \
+            [expr {min(int($high * $dbu), int($y * $dbu) + $reach)}]
           incr found
         }
       }

@@ -6,6 +6,52 @@
 # capacity.
 set_global_routing_layer_adjustment M6 0
 
+# The lane's abstract keeps its M6 supply pins clear of its obstructions by one track pitch, so that
+# the top's M7 vias onto them touch no obstruction. The routers counted the tracks in those slits
+# outside the bands as free, and a net that crossed an inner lane through them shorted to the lane's
+# straps (r11, lane_bist_done[0] over u_lane1). Each slit, from the pin's edge to the obstruction, is
+# blocked here at the top. A database that already has them (the timing ECO's) gets none twice.
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_pitch [$m6 getPitch]
+set existing [dict create]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m6} {
+    dict set existing [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+  }
+}
+set slits 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set box [$inst getBBox]
+  # the slits run the block's full width, so only a flip about the x axis moves them
+  set flipped [expr {[$inst getOrient] in {MX R180}}]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[$geometry getTechLayer] ne $m6} continue
+        if {$flipped} {
+          set pin_low [expr {[$box yMax] - [$geometry yMax]}]
+          set pin_high [expr {[$box yMax] - [$geometry yMin]}]
+        } else {
+          set pin_low [expr {[$box yMin] + [$geometry yMin]}]
+          set pin_high [expr {[$box yMin] + [$geometry yMax]}]
+        }
+        foreach {low high} [list [expr {$pin_low - $m6_pitch}] $pin_low $pin_high [expr {$pin_high + $m6_pitch}]] {
+          set key [list [$box xMin] $low [$box xMax] $high]
+          if {[dict exists $existing $key]} continue
+          odb::dbObstruction_create $block $m6 {*}$key
+          dict set existing $key 1
+          incr slits
+        }
+      }
+    }
+  }
+}
+puts "route setup: $slits M6 slits beside the lanes' supply pins blocked"
+
 # The spine's middle column, between staging macros B and C, holds the compactor, which connects
 # to both halves at every height, and over the macros beside it only M6 runs east to west. Its
 # gcells keep their full capacity on M2 to M5 (r10).
