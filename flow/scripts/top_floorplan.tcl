@@ -332,8 +332,13 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
+# Over the lanes the M7 straps stand at half the pitch, since each lane's current enters through them
+# and the top routes little on M7 there. On the floorplan alone (lanes and SRAMs drawing their power,
+# the spine's cells not) the static drop fell from 1.54% to 1.32%.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells fac_lane
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M7 M8}
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_256x256 fakeram_256x64} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
