@@ -63,3 +63,8 @@ the polarity at each point, because ``SDFHx1`` has only an inverting output.
 Ports 0 to 83 of the top pass straight to the four lanes, 21 each in lane order. The TAP's flops that
 ``jtag_trst_n`` resets have no scan twin, so each sits in its chain behind a multiplexer on D. The TDO flop
 captures on the falling edge of ``jtag_tck`` and is not on a chain.
+
+The top's scan ports are timed in ``clk``, so each of the top's chains starts and ends in a flop clocked
+from ``clk``; the ``cfg_clk`` and ``jtag_tck`` branches lie inside chains, each behind a lockup latch. The
+first stage of a synchronizer is always followed in its chain by a scan flop of its own branch, so that
+its only other load is that flop's scan input.

@@ -176,16 +176,25 @@ close $handle
 # one did not end (r11). The detailed router then routes only the nets without wires.
 global_route -congestion_report_file $out/reports/congestion_eco.rpt {*}$global_route_args
 
-# A pin that the changes leave without an access point stops the detailed router (DRT-1231). Its
-# cell's nets then lose their wires too, and routing starts again, at most three times.
+# Access points for every pin, stored in the database for the detailed router. Without them the
+# router stopped in its third iteration on a scan input of a cell that the ECO had not touched
+# (DRT-1231, stage_bist_rdata[444]_reg/SI), whose net it had ripped up (trial on r11); pin_access run
+# alone on the same legalized database gave that pin an access point. Should a pin still be left
+# without one, its cell's nets and its neighbours' lose their wires too, and routing starts again, at
+# most three times.
 if {![info exists detailed_route_args]} {
   set detailed_route_args {}
 }
+pin_access
+# The router's messages are teed into a string, since the caught error holds only the message's id.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 {*}$detailed_route_args} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 {*}$detailed_route_args} message]
+  set said [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $said -> inst_name pin_name]} {
     error "eco: detailed route stopped: $message"
   }
   set inst [$block findInst [string map {\\ {}} $inst_name]]
