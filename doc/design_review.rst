@@ -59,7 +59,7 @@ First review
      - high
      - Plain-write models with the kit's pins, named as the macros' models at both levels.
      - every bench run on RTL and netlist, BIST netlist simulation
-     - RTL passed, lane netlist passed (r09), top final netlist passed (sign-off gatesim, r11)
+     - RTL passed, lane netlist passed (r09, and r12 from a clean clone), top final netlist passed (sign-off gatesim, r11)
    * - R7
      - Counting written entries lets four chunks pass a full length table.
      - high
@@ -79,7 +79,8 @@ First review
      - Functional budgets bind ``func`` and ``bist``, every port is held to 30% of the test period in
        ``shift`` and ``capture``.
      - sign-off timing in four modes at both levels
-     - lane passed (r09), top failed (r11: -170.9 ps setup at SS in ``func``, -25.3 ps hold at FF)
+     - lane passed (r09, and r12 from a clean clone), top failed (r11: -170.9 ps setup at SS in ``func``, -25.3 ps hold
+       at FF); r12 adds a timing ECO stage, not yet run on a full build
    * - R10
      - Clearing ``ENABLE`` mid-chunk and writing new geometry mixes old quads with the new geometry.
      - medium

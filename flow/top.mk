@@ -97,7 +97,7 @@ $(TOP)/stamps/route: $(TOP)/4_cts.odb $(LANE_VIEW_FILES) flow/scripts/5_route.tc
 
 # The top's detailed routing takes about 29 GB at any thread count and most of the build's time (r11),
 # so it runs alone at a thread count of its own, pinned like the rest.
-TOP_ROUTE_THREADS := 12
+TOP_ROUTE_THREADS := 14
 
 $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(TOP_PHYS_ENV) OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) /usr/bin/time -f "route %e s %M kB" \

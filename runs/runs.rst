@@ -174,3 +174,25 @@ from the clock tree and global routing on, so those columns are empty until then
      - 63,312
      - 9,159
      - :doc:`r11_top_route`
+   * - r12
+     - lane
+     - final, sign-off (clean clone)
+     - +46.5 (sign-off)
+     - 0
+     - +3.7 (FF, sign-off)
+     -
+     - 0
+     -
+     - 3,913
+     - :doc:`r12_top_fixes`
+   * - r12
+     - top
+     - global route, repaired
+     - -60.5 (global routes)
+     -
+     - +6.8 (SS), -18.9 (FF)
+     - 424 markers
+     -
+     - 53,106 (placed)
+     - 8,981 (after the tree)
+     - :doc:`r12_top_fixes`

@@ -16,20 +16,23 @@ and the scan test protocol in [doc/test_protocol.rst](doc/test_protocol.rst). Ru
 
 ## State
 
-The lane partition is signed off; the top is not. Lane figures come from commit `2cd0fea` (run r09), top
-figures from commit `f4fdac1` (run r11; the commit after it changes comments, the planting of one bad
-input and documents only), bench figures from the RTL at both.
+The lane partition is signed off; the top is not. Lane figures come from a clean clone of commit `6594106`
+(run r12), top sign-off figures from commit `f4fdac1` (run r11), the top's r12 build figures from commit
+`6594106` and the flow commits before it, bench figures from the RTL at both.
 
-- Lane: `SIGNOFF PASS fac_lane`, all 27 checks (r09): slack in all four modes at SS and FF, static drop
-  0.56% against 0.6% with three supply-strap pairs in each reserved M6 band, DRC, LVS, equivalence,
-  crossings, gatesim, coverage and mutants among them. Its abstract and its three timing views, one corner a
-  session, are what the top is built on.
-- Top: built through detailed routing, GDS and hand-off views (r11), and the top's sign-off has run once
-  on it. 21 checks pass, among them DRC, equivalence, gatesim (the bench's runs, `bist` and `tap`
-  among them, on the final netlist), macros, grid, power, mutants and levels. Eight fail: slack, clocks,
-  electrical, routing, LVS, IR drop, crossings and constrained (`SIGNOFF FAIL urtica_fac`, see the open
-  items).
-  The top's own checks on its final database pass (targets, scan flush through all 43 chains), each
+- Lane: `SIGNOFF PASS fac_lane`, all 28 checks, on a build from a clean clone (r12): slack in all four
+  modes at SS and FF, static drop 0.56% against 0.6%, DRC, LVS, equivalence, crossings, gatesim, coverage
+  and mutants among them. Its netlist, chains and abstract are identical to the build that the top is
+  built on (r09); its parasitics differ by a few femtoseconds an arc. Its abstract and its three timing
+  views, one corner a session, are what the top is built on.
+- Top: the last full sign-off is r11's (`SIGNOFF FAIL urtica_fac`): 21 checks pass, among them DRC,
+  equivalence, gatesim (the bench's runs, `bist` and `tap` among them, on the final netlist), macros, grid,
+  power, mutants and levels; eight fail and stand in `signoff/pending` with their figures and causes:
+  slack, clocks, electrical, routing, LVS, IR drop, crossings and constrained. The r12 build carries the
+  fixes for five of them (see the open items); it has been placed, given its clock tree and globally
+  routed, and the sign-off's early run on its clock-tree database passes `constrained`. Its detailed
+  routing, ECO, final stage and sign-off have not run yet.
+  On r11's final database the top's own checks pass (targets, scan flush through all 43 chains), each
   failing on its bad input; flat timing runs and fails on the same two paths as sign-off.
 
 **RTL freeze.** The RTL is frozen at commit `45f34fa`: no run since called for a change. The lane's outline
@@ -42,9 +45,9 @@ finding or a failing test.
 | incompressible throughput | at least 15.5 words a cycle | 15.515 | bench run `workload` (RTL) |
 | compressible throughput | 16.0 words a cycle | 16.000 | bench run `compressible` (RTL) |
 | latency, group's last input word to last output word | at most 34 cycles | 31 | bench runs `compressible`, `chunks` (RTL) |
-| lane setup and hold, four modes, SS and FF | 0 ps or more | +46.5 ps setup (SS), +3.4 ps hold (FF) | sign-off, r09 |
-| lane static IR drop | at most 0.6% (the lane's share of 3%) | 0.56% | sign-off, r09 (estimate, typical-only SRAM views) |
-| lane DRC, LVS, routing | no violation | none | sign-off, r09 |
+| lane setup and hold, four modes, SS and FF | 0 ps or more | +46.5 ps setup (SS), +3.7 ps hold (FF) | sign-off, r12 (clean clone) |
+| lane static IR drop | at most 0.6% (the lane's share of 3%) | 0.56% | sign-off, r12 (clean clone; estimate, typical-only SRAM views) |
+| lane DRC, LVS, routing | no violation | none | sign-off, r12 (clean clone) |
 | lane cells | planned 23,000 | 21,418 synthesis, 24,823 final | sign-off and own target check, r09 |
 | lane outline and utilization | 1.5:1 at 46% | 97.0 x 145.5 um, 46.06% at the floorplan | r09 |
 | top setup, four modes, SS and FF | 0 ps or more | -170.9 ps at SS in `func` and `bist` (1,180 endpoints), -30.3 ps at TT | sign-off, r11 |
@@ -59,7 +62,7 @@ finding or a failing test.
 | hold buffers | under 10% of cell area | lane 3.62%, top 6.15% | own target check, r09 and r11 |
 | scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 247 to 248 (0.40%), all shifted on the final netlists | own target check and scan flush, r09 and r11 |
 | line and branch coverage | at least 90% | lane 100% and 100%, top 99.6% and 98.5% | `signoff --only coverage` (also in CI) |
-| mutants caught | 26 of 30, 14 of 20 in control | lane 27 and 17; top 26 and 18 | `signoff --only mutants` in CI |
+| mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 17 (r12); top 26 and 18 (r11) | `signoff --only mutants` in CI |
 | top DRC, LVS | no violation | DRC none; LVS one short, VDD and VSS to `lane_bist_done[0]` | sign-off, r11 |
 
 ## Build and test
@@ -85,7 +88,7 @@ Stages, each saving its database under `build/` and rerunning when the content o
 |---|---|
 | `lane-synth` `lane-floorplan` `lane-place` `lane-cts` `lane-route` `lane-final` | lane netlist, databases, GDS |
 | `lane-views` | lane abstract and timing views for the top, from the finished lane, one corner a session |
-| `top-synth` `top-floorplan` `top-place` `top-cts` `top-route` `top-final` | top databases and GDS with the lane merged |
+| `top-synth` `top-floorplan` `top-place` `top-cts` `top-route` `top-eco` `top-final` | top databases, the timing ECO on the routed top, and the GDS with the lane merged |
 | `flat-timing` | both netlists with their parasitics in `sta`, four modes at SS and FF |
 | `handoff` | GDS, netlists, SPEF, LEF, Liberty, constraints, chain definitions and test protocol of both levels |
 | `signoff` | every level from a clean checkout to GDS, the own checks below with their bad inputs, the hand-off and `signoff run` at both levels |
@@ -98,7 +101,8 @@ netlist), `reset-check` and `flat-timing`. On the lane, the target checks and th
 netlist pass with their bad inputs failing (r09); on the top, the target checks and the scan flush pass
 and flat timing fails on the top's timing misses, each twin failing on its bad input (r11).
 
-The top's route stage runs at 12 threads and takes about 29 GB and 2 h 22 min (r11); every other stage runs at 4.
+The top's route stage runs at 14 threads and takes up to 32 GB and over 2 h (r12), and the timing ECO about
+30 GB: nothing else large may run beside them on a 47 GB machine. Every other stage runs at 4 threads.
 
 ## Layout
 
@@ -115,33 +119,38 @@ The top's route stage runs at 12 threads and takes about 29 GB and 2 h 22 min (r
 
 ## Open items
 
-The top's sign-off fails on the following, each recorded in run r11 with its cause where found.
+The top's last full sign-off (r11) fails on the following; each stands in `signoff/pending` with its
+figure and cause, and the fixes in the r12 build are named where there are any. None of those fixes has
+yet been measured by a full sign-off.
 
-- Routing, LVS: one net, `lane_bist_done[0]`, crosses `u_lane1` outside the lane's M6 bands, through the
-  0.8 um gaps that the lane's abstract leaves open round its own M6 supply straps, and shorts to VDD and
-  VSS there (23 violations after 30 iterations of detailed routing). Those gaps must be closed to the top,
-  in the abstract or by M6 routing blockages over the lanes outside their bands.
-- Setup, -170.9 ps at SS: `m_axis_tready` into the output data registers, whose gated clock branch comes
-  74 ps ahead of the registers' mean arrival that the port budget counts from, through a buffer tree with
-  wires of 155 ps; 1,180 endpoints miss, most in the compactor. Slew: 802 pins over 320 ps at SS after
-  detailed routing.
-- Hold, -25.3 ps at FF: the data inputs of `u_lane0`, whose clock buffer drives a long wire (192 ps at
-  FF) and brings the lane's clock later than the tree stage planned.
-- Clocks: port-register skew up to 113.7 ps against 50 at SS (27 of 1,633 port registers, the
-  compactor's window words), and clock slew up to 175.7 ps against 60 at TT (105 pins), after detailed
-  routing of clock nets without their non-default rules.
-- Constrained: three scan ports (`scan_in[84]`, `scan_in[108]`, `scan_out[107]`) are timed for setup
-  with their hold cut.
-- Static IR drop: 4.41% on VDD and 3.26% on VSS against 1.8%, worst at the outer lanes, with the supplies
-  fed at the top's 24 M9 pin shapes. The top's grid has not been sized for the lanes' current.
-- Crossings: scan chain 107 ends in a `cfg_clk` register (`cfg_rdata[6]`) on a port timed in `clk`, and
-  the first stage of the TAP's status synchronizer (`u_tap.u_status_sync.meta_q[2]`) feeds a lockup latch
-  besides its second stage. Both come from the top's chain stitching.
-- A timing ECO on the routed database (repair with the extracted parasitics, detailed routing of the
-  changed nets) is the next stage; it has not been written into the flow.
-- `make signoff` has not run as one target. In r11 its steps ran one by one on the builds of record.
-- The top's route stage takes 2 h 22 min at 12 threads and 29 GB, 2 h of it in detailed routing; the global router's incremental
-  mode did not end on the top's overflow, so the route stage runs a second full global route instead.
+- Routing, LVS (r11): one net, `lane_bist_done[0]`, crossed `u_lane1` through the M6 slits that the lane's
+  abstract leaves between its supply pins and its obstructions, and shorted to VDD and VSS there (23
+  violations). r12 blocks those slits at the top (352 routing obstructions).
+- Crossings, constrained (r11): chain 107 ended in a `cfg_clk` register before its `clk`-timed scan output,
+  a lockup latch followed the first stage of the TAP's status synchronizer, and three scan ports had their
+  hold checks cut. In r12 every chain starts and ends in `clk` and a first stage is followed by a scan
+  flop of its own branch; the early run on the clock-tree database passes `constrained`, and `crossings`
+  runs only in a full sign-off.
+- Static IR drop (r11): 4.41% on VDD and 3.26% on VSS against 1.8%. r12 has three rows of 16 um bump pads
+  over the M9 straps, a 6.4 um M8 and M9 mesh and M7 at 2.7 um over the lanes; a probe of sign-off's
+  solver on the floorplan alone (spine cells not drawing) read 1.32%. The solver draws each lane's current
+  from the middle of its supply pins, so the worst point is always a lane's centre.
+- Setup, -170.9 ps at SS (r11): `m_axis_tready` into the output data registers, 1,180 endpoints, most in
+  the compactor. Hold, -25.3 ps at FF: the data inputs of `u_lane0`, whose clock buffer drives a long
+  wire. Slew: 802 pins over 320 ps at SS after detailed routing. The timing ECO stage (`make top-eco`)
+  is in the flow and has not run on a full build: a trial on r11's database repaired setup to +0.3 ps
+  at SS and hold to -7.2 ps at FF on its own estimate, and its detailed routing stopped in the third
+  iteration on a pin without access point, for which the stage now computes every pin's access first.
+- Clocks (r11): port-register skew up to 113.7 ps against 50 at SS, and clock slew up to 175.7 ps against
+  60 at TT. r12's smaller leaf clusters address the slew; the skew comes from the tree builder placing
+  the clock gates on a macro tree of their own, so that ungated registers arrive about 50 ps early and
+  the compactor window's gated words about 50 ps late, and is not yet addressed.
+- The top's first r12 detailed route was killed by the kernel at 32.1 GB, when the lane's sign-off ran
+  beside it; it runs again.
+- `make signoff` has not run as one target. The lane's part of it (clean clone to GDS, views and sign-off)
+  ran in r12; the top's steps ran one by one in r11.
+- The top's detailed routing takes about 2 h; the global router's incremental mode did not end on the
+  top's overflow, so the route stage runs a second full global route instead.
 - The TDO flop is not on a chain (doc/test_protocol.rst).
 - Top mutants: 26 of 30. The four survivors (a capture after a write in a line-buffer SRAM wrapper, the
   length offer's release wait, the spine's lane-BIST timeout, an inverted lane BIST done) change
