@@ -127,11 +127,10 @@ foreach inst [$block getInsts] {
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
 set reach [expr {round(0.3 * $dbu)}]
-set changed 0
-foreach inst [$block getInsts] {
-  if {[$inst isFixed] || [[$inst getMaster] isBlock] || ![cell_changed $inst]} continue
-  incr changed
-  take_nets $inst
+
+# the nets of a cell and of the cells beside it in its row
+proc take_neighbourhood {inst} {
+  global rows reach
   set box [$inst getBBox]
   foreach entry [dict get $rows [$box yMin]] {
     lassign $entry left right neighbour
@@ -139,6 +138,23 @@ foreach inst [$block getInsts] {
       take_nets $neighbour
     }
   }
+}
+
+proc strip_wires {} {
+  global nets
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+set changed 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock] || ![cell_changed $inst]} continue
+  incr changed
+  take_neighbourhood $inst
 }
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -162,12 +178,7 @@ if {[file exists $out/reports/route_drc.rpt]} {
   }
   close $handle
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+strip_wires
 set handle [open $out/reports/eco_slack.txt a]
 puts $handle "cells changed $changed, nets rerouted [dict size $nets], $violated of them for a violation left by routing"
 close $handle
@@ -203,20 +214,8 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "eco: $inst_name/$pin_name has no access point, its cell's nets and its neighbours' are rerouted"
   set nets [dict create]
-  take_nets $inst
-  set box [$inst getBBox]
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry left right neighbour
-    if {$right >= [$box xMin] - $reach && $left <= [$box xMax] + $reach} {
-      take_nets $neighbour
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  take_neighbourhood $inst
+  strip_wires
 }
 set violations [drt::detailed_route_num_drvs]
 global_connect
