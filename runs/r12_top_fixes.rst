@@ -3,7 +3,7 @@ r12 Fixes from the top's first sign-off, and a clean rebuild of the lane
 
 The top's first sign-off (r11) failed eight checks. This run takes the fixes for five of them into the
 flow, rebuilds the lane from a clean checkout on the changed shared scripts, and rebuilds the top from its
-floorplan. Commits ``d22da56`` to ``6594106``.
+floorplan through detailed routing. Commits ``d22da56`` to ``6594106``.
 
 Changes
 -------
@@ -113,4 +113,35 @@ each one gcell row along a band with a usage of 5 against a capacity of 4, and 7
 
 The first detailed route was stopped by the kernel's out-of-memory killer in its sixth iteration, after
 1 h 56 min (81 violations after the fifth), when the lane's sign-off was started beside it: the route
-stage reached 32.1 GB. Nothing of it was saved. The route runs again alone, at 14 threads.
+stage reached 32.1 GB. Nothing of it was saved. The route ran again alone, at 14 threads.
+
+Detailed routing
+----------------
+
+.. code-block:: none
+
+   route 7671.47 s 30762760 kB
+   violations by iteration: 28881 6270 5102 334 81 48 42 22 22 0
+   [INFO DRT-0267] cpu time = 06:42:05, elapsed time = 01:48:25, memory = 26878.34 (MB), peak = 30041.76 (MB)
+   detailed route violations 0
+
+The detailed router ends clean in its tenth iteration (r11: 23 violations left after 30, all on the one
+net through the strap slits). Each mode in a session of its own on the extracted routes:
+
+.. code-block:: none
+
+   func     slow setup worst slack  -173.0 ps, hold worst slack     6.0 ps
+   func     fast setup worst slack    49.7 ps, hold worst slack   -15.6 ps
+   shift    slow setup worst slack  3435.8 ps, hold worst slack     6.0 ps
+   shift    fast setup worst slack  3688.5 ps, hold worst slack   -15.6 ps
+   capture  slow setup worst slack  1035.8 ps, hold worst slack     6.0 ps
+   capture  fast setup worst slack  1288.5 ps, hold worst slack   -15.6 ps
+
+The worst setup path now runs from ``u_staging.take_pair_q_reg``, the staging pair select, into
+``m_axis_tdata[422]``: a chain of six buffers to its 512 loads, with stages of 150, 131 and 263 ps where
+the wires detour; launch and capture clocks arrive together (497.9 and 498.5 ps). Hold at FF
+improves from -25.3 to -15.6 ps. The timing ECO stage started on this database; its results, the final
+stage and the sign-off follow in the next record.
+
+.. image:: pictures/top_r12_route.png
+   :width: 900

@@ -196,3 +196,14 @@ from the clock tree and global routing on, so those columns are empty until then
      - 53,106 (placed)
      - 8,981 (after the tree)
      - :doc:`r12_top_fixes`
+   * - r12
+     - top
+     - detailed route
+     - -173.0
+     -
+     - +6.0 (SS), -15.6 (FF)
+     -
+     - 0
+     -
+     -
+     - :doc:`r12_top_fixes`

@@ -7,7 +7,7 @@ AXI4-Stream output. The top `urtica_fac` holds four copies of the hardened lane 
 a central spine with the distributor, the output compactor, a 512-beat staging FIFO, a length table, the
 register port, memory BIST and an IEEE 1149.1 TAP. There are 21 SRAM macros.
 
-![placed top with its four lanes](runs/pictures/top_place.png)
+![routed top with its four lanes (r12)](runs/pictures/top_r12_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst)
@@ -29,9 +29,10 @@ The lane partition is signed off; the top is not. Lane figures come from a clean
   equivalence, gatesim (the bench's runs, `bist` and `tap` among them, on the final netlist), macros, grid,
   power, mutants and levels; eight fail and stand in `signoff/pending` with their figures and causes:
   slack, clocks, electrical, routing, LVS, IR drop, crossings and constrained. The r12 build carries the
-  fixes for five of them (see the open items); it has been placed, given its clock tree and globally
-  routed, and the sign-off's early run on its clock-tree database passes `constrained`. Its detailed
-  routing, ECO, final stage and sign-off have not run yet.
+  fixes for five of them (see the open items); it has been placed, given its clock tree and routed,
+  with no detailed-route violation left (r11: 23), and the sign-off's early run on its clock-tree
+  database passes `constrained`. On its extracted routes it misses setup by 173.0 ps at SS and hold by
+  15.6 ps at FF. Its timing ECO, final stage and sign-off have not run yet.
   On r11's final database the top's own checks pass (targets, scan flush through all 43 chains), each
   failing on its bad input; flat timing runs and fails on the same two paths as sign-off.
 
@@ -52,7 +53,7 @@ finding or a failing test.
 | lane outline and utilization | 1.5:1 at 46% | 97.0 x 145.5 um, 46.06% at the floorplan | r09 |
 | top setup, four modes, SS and FF | 0 ps or more | -170.9 ps at SS in `func` and `bist` (1,180 endpoints), -30.3 ps at TT | sign-off, r11 |
 | top hold, four modes, SS and FF | 0 ps or more | -25.3 ps at FF (8 endpoints, `u_lane0` inputs), -3.8 ps at SS | sign-off, r11 |
-| top routing | no violation | 23 detailed-route violations, all on one net (`lane_bist_done[0]`) over `u_lane1` | sign-off and route report, r11 |
+| top routing | no violation | 23 detailed-route violations, all on one net (`lane_bist_done[0]`) over `u_lane1` (r11); none after detailed routing (r12, route report) | sign-off r11, route report r12 |
 | top static IR drop | at most 1.8% | 4.41% VDD, 3.26% VSS | sign-off, r11 (estimate, typical-only SRAM views) |
 | top slew | at most 320 ps | 802 pins over at SS, worst 548 ps | sign-off, r11 |
 | top flat timing, lanes' netlists and parasitics | 0 ps or more | -188.6 ps setup at SS, -23.7 ps hold at FF | `make flat-timing`, r11 |
@@ -125,7 +126,8 @@ yet been measured by a full sign-off.
 
 - Routing, LVS (r11): one net, `lane_bist_done[0]`, crossed `u_lane1` through the M6 slits that the lane's
   abstract leaves between its supply pins and its obstructions, and shorted to VDD and VSS there (23
-  violations). r12 blocks those slits at the top (352 routing obstructions).
+  violations). r12 blocks those slits at the top (352 routing obstructions), and its detailed routing
+  ends with no violation.
 - Crossings, constrained (r11): chain 107 ended in a `cfg_clk` register before its `clk`-timed scan output,
   a lockup latch followed the first stage of the TAP's status synchronizer, and three scan ports had their
   hold checks cut. In r12 every chain starts and ends in `clk` and a first stage is followed by a scan
@@ -136,7 +138,8 @@ yet been measured by a full sign-off.
   solver on the floorplan alone (spine cells not drawing) read 1.32%. The solver draws each lane's current
   from the middle of its supply pins, so the worst point is always a lane's centre.
 - Setup, -170.9 ps at SS (r11): `m_axis_tready` into the output data registers, 1,180 endpoints, most in
-  the compactor. Hold, -25.3 ps at FF: the data inputs of `u_lane0`, whose clock buffer drives a long
+  the compactor; r12's routed database reads -173.0 ps, from the staging pair select through a chain of
+  six buffers to its 512 loads. Hold, -25.3 ps at FF: the data inputs of `u_lane0`, whose clock buffer drives a long
   wire. Slew: 802 pins over 320 ps at SS after detailed routing. The timing ECO stage (`make top-eco`)
   is in the flow and has not run on a full build: a trial on r11's database repaired setup to +0.3 ps
   at SS and hold to -7.2 ps at FF on its own estimate, and its detailed routing stopped in the third
@@ -146,7 +149,7 @@ yet been measured by a full sign-off.
   the clock gates on a macro tree of their own, so that ungated registers arrive about 50 ps early and
   the compactor window's gated words about 50 ps late, and is not yet addressed.
 - The top's first r12 detailed route was killed by the kernel at 32.1 GB, when the lane's sign-off ran
-  beside it; it runs again.
+  beside it; the second ran alone (2 h 8 min at 14 threads, 30.8 GB).
 - `make signoff` has not run as one target. The lane's part of it (clean clone to GDS, views and sign-off)
   ran in r12; the top's steps ran one by one in r11.
 - The top's detailed routing takes about 2 h; the global router's incremental mode did not end on the
