@@ -140,8 +140,19 @@ net through the strap slits). Each mode in a session of its own on the extracted
 The worst setup path now runs from ``u_staging.take_pair_q_reg``, the staging pair select, into
 ``m_axis_tdata[422]``: a chain of six buffers to its 512 loads, with stages of 150, 131 and 263 ps where
 the wires detour; launch and capture clocks arrive together (497.9 and 498.5 ps). Hold at FF
-improves from -25.3 to -15.6 ps. The timing ECO stage started on this database; its results, the final
-stage and the sign-off follow in the next record.
+improves from -25.3 to -15.6 ps.
+
+The timing ECO stage started on this database. Its repair, read with the extracted parasitics and with
+placement estimates for the nets it changes:
+
+.. code-block:: none
+
+   func slow setup worst slack -10.9 ps, hold worst slack 15.0 ps (repaired, placement estimate for changed nets)
+   func fast setup worst slack 174.8 ps, hold worst slack 15.0 ps (repaired, placement estimate for changed nets)
+   cells changed 1737, nets rerouted 8429, 0 of them for a violation left by routing
+
+Its detailed routing was running when this record was written; its result, the final stage and the
+sign-off follow in the next record.
 
 .. image:: pictures/top_r12_route.png
    :width: 900
