@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# twice the planned size, since synthesis settings alone move the count by half
 cells = 46000
 
 [timing]
@@ -32,3 +33,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 3.0
+
+# outline at 1.5:1 and 46% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14200

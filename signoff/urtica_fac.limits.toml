@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+# twice the planned size that the first synthesis measured, since synthesis settings alone move the count by half
+cells = 98000
 
 [timing]
 max_delay_ns = 1.0
@@ -88,3 +89,8 @@ min = 16.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 34
+
+# four lanes, channels of at most 12 um and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 93000
