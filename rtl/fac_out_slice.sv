@@ -39,17 +39,19 @@ module fac_out_slice
   assign accept = beat_valid & ready_q;
   assign sent = main_valid_q & m_axis_tready;
 
+  // The main register loads from the skid whenever the skid holds a beat, so the select is the
+  // registered skid state and m_axis_tready reaches only the flags and the two gate enables.
+  assign main_from_skid = skid_valid_q;
+
   // two-entry queue, main register on the pins
   always_comb begin
     main_load = 1'b0;
-    main_from_skid = 1'b0;
     skid_load = 1'b0;
     main_valid_next = main_valid_q;
     skid_valid_next = skid_valid_q;
     if (sent || !main_valid_q) begin
       if (skid_valid_q) begin
         main_load = 1'b1;
-        main_from_skid = 1'b1;
         skid_load = accept;
         skid_valid_next = accept;
         main_valid_next = 1'b1;

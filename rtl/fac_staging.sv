@@ -213,7 +213,36 @@ module fac_staging
   logic [4:0] word_count;
 
   assign out_valid = slot_ready_q[take_pair_q];
-  assign out_data = take_pair_q ? {macro_rdata[3], macro_rdata[2]} : {macro_rdata[1], macro_rdata[0]};
+
+  // one copy of the pair select for each output word, placed among its 32 loads
+  // Each copy toggles on its own output, so synthesis cannot merge it with the others.
+  logic [BEAT_WORDS-1:0] word_pair_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_pair_q <= '0;
+    end else begin
+      for (int w = 0; w < BEAT_WORDS; w++) begin
+        if (take) begin
+          word_pair_q[w] <= ~word_pair_q[w];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (word_pair_q == {BEAT_WORDS{take_pair_q}}) else $error("pair select copies differ");
+    end
+  end
+
+  for (genvar w = 0; w < BEAT_WORDS; w++) begin : g_word
+    localparam int HALF = w / (BEAT_WORDS / 2);
+    localparam int OFFSET = 32 * (w % (BEAT_WORDS / 2));
+
+    assign out_data[32*w +: 32] = word_pair_q[w] ? macro_rdata[2 + HALF][OFFSET +: 32]
+                                                 : macro_rdata[HALF][OFFSET +: 32];
+  end
   assign out_last = slot_last_q[take_pair_q];
   assign word_count = out_data[BEAT_WORDS*32-32 +: 5];
 
