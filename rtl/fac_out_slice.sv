@@ -77,32 +77,55 @@ module fac_out_slice
     end
   end
 
-  // both registers gated, not muxed
-  // The main register's gate adds insertion delay to the launch of m_axis_*, and the output
-  // constraints must allow for it.
-  logic main_clk;
-  logic skid_clk;
+  // both registers gated by word, not muxed
+  // One gate pair for each word keeps every gated tree local to its 33 flops, so the port registers
+  // can be balanced against the ungated ones. The gates add insertion delay to the launch of m_axis_*,
+  // and the output constraints must allow for it.
+  logic [WIDTH-1:0] beat;
 
-  fac_clock_gate u_main_gate (
-    .clk(clk),
-    .enable(main_load),
-    .test_enable(scan_en),
-    .gclk(main_clk)
-  );
+  assign beat = {beat_last, beat_keep, beat_data};
 
-  fac_clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(skid_load),
-    .test_enable(scan_en),
-    .gclk(skid_clk)
-  );
+  for (genvar w = 0; w < BEAT_WORDS; w++) begin : g_word
+    localparam int KEEP = BEAT_WORDS * 32 + w;
+    localparam bit LAST = (w == BEAT_WORDS - 1);
 
-  always_ff @(posedge main_clk) begin
-    main_q <= main_from_skid ? skid_q : {beat_last, beat_keep, beat_data};
-  end
+    logic main_clk;
+    logic skid_clk;
 
-  always_ff @(posedge skid_clk) begin
-    skid_q <= {beat_last, beat_keep, beat_data};
+    fac_clock_gate u_main_gate (
+      .clk(clk),
+      .enable(main_load),
+      .test_enable(scan_en),
+      .gclk(main_clk)
+    );
+
+    fac_clock_gate u_skid_gate (
+      .clk(clk),
+      .enable(skid_load),
+      .test_enable(scan_en),
+      .gclk(skid_clk)
+    );
+
+    always_ff @(posedge main_clk) begin
+      main_q[32*w +: 32] <= main_from_skid ? skid_q[32*w +: 32] : beat[32*w +: 32];
+      main_q[KEEP] <= main_from_skid ? skid_q[KEEP] : beat[KEEP];
+    end
+
+    always_ff @(posedge skid_clk) begin
+      skid_q[32*w +: 32] <= beat[32*w +: 32];
+      skid_q[KEEP] <= beat[KEEP];
+    end
+
+    // the last flag rides with the top word
+    if (LAST) begin : g_last
+      always_ff @(posedge main_clk) begin
+        main_q[WIDTH-1] <= main_from_skid ? skid_q[WIDTH-1] : beat[WIDTH-1];
+      end
+
+      always_ff @(posedge skid_clk) begin
+        skid_q[WIDTH-1] <= beat[WIDTH-1];
+      end
+    end
   end
 
   assign beat_ready = ready_q;
