@@ -131,9 +131,18 @@ SIGNOFF_CI := build/signoff_ci
 model-test:
 	python3 -m pytest -q tests
 
-ci: model-test
-	$(SIGNOFF) run signoff/urtica_fac.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/urtica_fac
-	$(SIGNOFF) run signoff/fac_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/fac_lane
-	$(MAKE) reset-check reset-check-fault
-	$(MAKE) lane-place lane-check lane-check-fault lane-scan-flush lane-scan-flush-fault lane-early top-early
-	@echo "ci: 12 passed, 0 failed"
+# make is called through MAKE_COMMAND, so that make -n prints this recipe and runs none of its steps
+ci:
+	@passed=0; \
+	step() { \
+	  if "$$@"; then passed=$$((passed + 1)); \
+	  else echo "ci: $$passed passed, 1 failed ($$*)"; exit 1; fi; \
+	}; \
+	step $(MAKE_COMMAND) model-test; \
+	step $(SIGNOFF) run signoff/urtica_fac.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/urtica_fac; \
+	step $(SIGNOFF) run signoff/fac_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/fac_lane; \
+	for target in reset-check reset-check-fault lane-place lane-check lane-check-fault lane-scan-flush \
+	    lane-scan-flush-fault lane-early top-early; do \
+	  step $(MAKE_COMMAND) $$target; \
+	done; \
+	echo "ci: $$passed passed, 0 failed"

@@ -363,9 +363,10 @@ and MY west of it, so that every lane's pins face the spine.
 The lane is a rectangle 1.5 times as tall as it is wide at 46% utilization, routed on M1 to M6. One third
 of its M6 tracks are left free as routing blockage bands over its input and output pin groups, and its
 abstract leaves them open, so the top can route the buses to the outer lanes over the inner lanes with
-repeaters only in the channels. The line-buffer macros sit in the half away from the pins, bank 0 along the
-north edge and bank 1 along the south edge, in R0 so that their M4 pins and supply stripes keep the
-preferred direction, each with a pin-access channel on its pin side.
+repeaters only in the channels. Each band keeps three of the lane's supply strap pairs, so that the cells
+under it are fed from within a few um. The line-buffer macros sit in the half away from the pins, bank 0
+along the north edge and bank 1 along the south edge, in R0 so that their M4 pins and supply stripes keep
+the preferred direction, each with a pin-access channel on its pin side.
 
 The spine carries the input slice, distributor, register block and TAP in its north band, the staging
 macros in one row across its middle, and the staging read side and output slice in its south band. Pair 0
@@ -379,3 +380,80 @@ with M7 straps and carries a mesh on M8 and M9, fed from bumps at a 50 um pitch,
 checkerboard. The static drop limit is 3% at 1.25 times the power of an incompressible full-rate stream.
 Drop is linear in current, so sign-off holds the drop at the workload's own power to 2.4%, shared as 0.6% in
 the lane and 1.8% at the top.
+
+Planned sizes
+~~~~~~~~~~~~~
+
+.. list-table:: Planned sizes in cells
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Measured
+     - Run
+     - Sign-off bar
+   * - ``fac_lane``
+     - 23,000
+     - 21,979
+     - r01
+     - 46,000
+   * - ``urtica_fac``, lanes as blocks
+     - 49,000
+     - 49,209
+     - r02
+     - 98,000
+
+The lane's first synthesis came in under its plan. The top was first planned at 16,000 cells, and its
+first synthesis gave 61,207, most of the excess in select logic in front of wide registers, since the kit
+has no multiplexer cell. With that logic reworked and every function kept, the same synthesis gave 49,209.
+The rest is set by the architecture (the 512-bit skid buffers, the 96-word window, the staging flag array
+and the SRAM wrappers), so the top's planned size is taken as measured there, about 49,000 cells.
+Synthesis settings alone move a count by about half, so the sign-off bar at each level is twice its
+planned size.
+
+Lane outline
+~~~~~~~~~~~~
+
+The floorplan sizes the lane from what it must hold: its cells after the scan flops are swapped in and the
+ports buffered, its four ``fakeram_256x64`` macros of 16.72 by 42.0 um and an estimate of its tap cells.
+These fill 46% of the core inside a 1.08 um margin. The die is 1.5 times as tall as it is wide, with the
+width rounded up to the 0.054 um site and the height to the 0.27 um row. In run r09 the cells took
+3,388.3 um2 and the macros 2,809.0 um2, which gives 97.038 by 145.530 um (14,121.9 um2) at 46.06%.
+
+The die-area goal of at most 14,200 um2 is that outline with 0.55% to spare. The largest outline that the
+rounding allows within it is 97.254 by 145.800 um (14,179.6 um2), so the goal fails once the cells at the
+floorplan grow by more than about 28 um2, under 1% of their area.
+
+Each M6 band is open over a sixth of the lane's height, 24.255 um or 379 tracks at the 0.064 um pitch,
+and is widened by a gap of 1.184 um round each kept strap pair (two 0.288 um straps 0.096 um apart, with
+four track pitches of clearance on each side), to 27.807 um. The input band is centred at 70% of the
+height over the input pins and the output band at 30% over the output pins. The outer lane's buses need
+233 tracks in the input band and 183 in the output band (run r10).
+
+Top die
+~~~~~~~
+
+The top's core is exactly one lane tall. Its margin of 2.16 um is a whole number of rows (8) and of M4
+pitches (45), which puts the lanes' pins on track, so the die is 149.850 um tall. Across the core stand
+the four lanes, two channels and the spine. Each channel between an outer and an inner lane is 11.664 um,
+the widest multiple of eight sites (0.432 um) within 12 um, and holds only the outer lane's repeaters and
+port buffers. The inner lanes abut the spine, whose side bands take their pins.
+
+The spine's width is the larger of two needs, rounded up to 0.432 um:
+
+* the staging row, which is four ``fakeram7_256x256`` of 33.25 um, two pin channels of 10.8 um, a middle
+  column of 23.22 um for the length table (16.72 um with halos of 1.0 um and a 4.5 um pin channel) and two
+  side bands of at least 8.64 um, 195.100 um in all,
+* the area, which is the spine's cells at a density of 0.5 plus the macros with their halos and pin
+  channels, over one core height. The density leaves room for the hold buffers in front of the macro
+  inputs, the clock tree and timing repair. The 7,191.9 um2 of cells in run r12 need 201.649 um.
+
+The area governs, so the spine is 201.744 um wide. What the row leaves over goes half to the middle column
+(23.572 um) and a quarter to each side band (11.786 um). The die is 617.544 by 149.850 um (92,539 um2),
+and the die-area goal of at most 93,000 um2 lets the spine grow by seven steps of 0.432 um, room for about
+225 um2 more spine cells at the floorplan, 3% of their area.
+
+Each functional lane port meets one spine flop over at most 230 um of wire, with repeaters in the
+channels. The spine's side gets 600 ps of the 1 ns period and the lane keeps 400 ps for its own flop,
+port buffer and wire to its edge. The budgets of the top's ports are given in *Urtica-FAC interface*,
+section Ports. Both count from the mean clock arrival at the registers of their level.
