@@ -29,20 +29,26 @@ proc block_insertion {view} {
   return [expr {[lindex $values [expr {min(1, [llength $values] - 1)}]] * $scale}]
 }
 
+# A lane's registers take its inputs from the spine's, so it trades distance for arrival at a
+# quarter of the SRAMs' cost (r12: u_lane0 hung 25 ps late missed hold on its inputs).
 set macro_clocks {}
 set macro_leads {}
+set macro_weights {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master in $macro_masters} {
     set lead $macro_clock_lead
-  } elseif {$master eq "fac_lane"} {
-    set lead [block_insertion $::env(LANE_VIEWS)/fac_lane_fast.lib]
+    set weight 0.2
+  } elseif {[$inst isBlock]} {
+    set lead [block_insertion $::env(LANE_VIEWS)/${master}_fast.lib]
+    set weight 0.05
   } else {
     continue
   }
   set iterm [$inst findITerm clk]
   lappend macro_clocks $iterm
   lappend macro_leads $lead
+  lappend macro_weights $weight
   $iterm disconnect
 }
 
@@ -84,7 +90,7 @@ proc tree_taps {} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-      if {$inst in $::macro_buffers} continue
+      if {$inst in $::macro_buffers || $inst in $::delay_buffers} continue
       set driver [$inst findITerm Y]
       if {[$driver getNet] eq "NULL"} continue
       lassign [$driver getAvgXY] found x y
@@ -95,8 +101,8 @@ proc tree_taps {} {
   return $taps
 }
 
-# pick the tap whose arrival plus the macro buffer lands on the target, with 0.2 ps per um of distance
-proc nearest_tap {taps iterm target buffer_delay} {
+# pick the tap whose arrival plus the macro buffer lands on the target, with a cost per um of distance
+proc nearest_tap {taps iterm target buffer_delay weight} {
   global dbu
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
@@ -104,7 +110,7 @@ proc nearest_tap {taps iterm target buffer_delay} {
   foreach tap $taps {
     lassign $tap net arrival x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set cost [expr {abs($arrival + $buffer_delay - $target) + 0.2 * $distance}]
+    set cost [expr {abs($arrival + $buffer_delay - $target) + $weight * $distance}]
     if {$cost < $best_cost} {
       set best $tap
       set best_cost $cost
@@ -116,12 +122,20 @@ proc nearest_tap {taps iterm target buffer_delay} {
 set dbu [$block getDbUnitsPerMicron]
 set register_arrival [mean_clock_arrival clk fast]
 set macro_buffers {}
+set delay_buffers {}
 set taps [tree_taps]
 puts [format "macro clocks: %d ungated taps, register mean %.1f ps (fast corner)" [llength $taps] $register_arrival]
+proc place_macro_buffer {buffer iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation [expr {$x - 3 * $dbu}] $y
+  $buffer setPlacementStatus PLACED
+}
+
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
-foreach iterm $macro_clocks lead $macro_leads {
+foreach iterm $macro_clocks lead $macro_leads weight $macro_weights {
   set target [expr {$register_arrival - $lead}]
-  set tap [nearest_tap $taps $iterm $target 15.0]
+  set tap [nearest_tap $taps $iterm $target 15.0 $weight]
   set name [[$iterm getInst] getName]
   regsub -all {\.} $name _ label
   set buffer [odb::dbInst_create $block $buffer_master ${label}_clock_buffer]
@@ -130,24 +144,77 @@ foreach iterm $macro_clocks lead $macro_leads {
   [$buffer findITerm A] connect [lindex $tap 0]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  $buffer setLocation [expr {$pin_x - 3 * $dbu}] $pin_y
-  $buffer setPlacementStatus PLACED
+  place_macro_buffer $buffer $iterm
   lappend macro_buffers $buffer
 }
 estimate_parasitics -placement
 
 # second pass with each buffer's measured delay
 set taps [tree_taps]
-foreach iterm $macro_clocks buffer $macro_buffers lead $macro_leads {
+foreach iterm $macro_clocks buffer $macro_buffers lead $macro_leads weight $macro_weights {
   set target [expr {$register_arrival - $lead}]
   set input [$buffer findITerm A]
   set delay [expr {[fast_arrival $iterm] - [fast_arrival [net_driver [$input getNet]]]}]
-  set tap [nearest_tap $taps $iterm $target $delay]
+  set tap [nearest_tap $taps $iterm $target $delay $weight]
   if {[lindex $tap 0] ne [$input getNet]} {
     $input disconnect
     $input connect [lindex $tap 0]
+    place_macro_buffer $buffer $iterm
   }
+}
+
+# Each block is then brought within 4 ps of its target on the measured tree, by an earlier tap when
+# late and by a delay buffer in front of its pin when early.
+set delay_master [[ord::get_db] findMaster $macro_clock_buffer]
+set delay_count 0
+for {set round 1} {$round <= 8} {incr round} {
+  estimate_parasitics -placement
+  set register_arrival [mean_clock_arrival clk fast]
+  set taps [tree_taps]
+  set changed 0
+  foreach iterm $macro_clocks buffer $macro_buffers lead $macro_leads {
+    if {![[$iterm getInst] isBlock]} continue
+    set error [expr {[fast_arrival $iterm] - $register_arrival + $lead}]
+    if {abs($error) <= 4.0} continue
+    set input [$buffer findITerm A]
+    if {$error > 0} {
+      set wanted [expr {[fast_arrival [net_driver [$input getNet]]] - $error}]
+      set best ""
+      set best_cost 1e9
+      lassign [$input getAvgXY] found in_x in_y
+      foreach tap $taps {
+        lassign $tap net arrival x y
+        set distance [expr {(abs($x - $in_x) + abs($y - $in_y)) / double($dbu)}]
+        set cost [expr {abs($arrival - $wanted) + 0.05 * $distance}]
+        if {$cost < $best_cost} {
+          set best $tap
+          set best_cost $cost
+        }
+      }
+      if {$best eq "" || [lindex $best 0] eq [$input getNet]} continue
+      $input disconnect
+      $input connect [lindex $best 0]
+      place_macro_buffer $buffer $iterm
+    } else {
+      set label delay_clock_buffer_$delay_count
+      incr delay_count
+      set delay [odb::dbInst_create $block $delay_master $label]
+      set net [odb::dbNet_create $block ${label}_net]
+      $net setSigType CLOCK
+      set old [$iterm getNet]
+      $iterm disconnect
+      [$delay findITerm A] connect $old
+      [$delay findITerm Y] connect $net
+      $iterm connect $net
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      $delay setLocation [expr {$pin_x - 3 * $dbu}] $pin_y
+      $delay setPlacementStatus PLACED
+      lappend delay_buffers $delay
+    }
+    incr changed
+  }
+  puts [format "block clocks, round %d: %d changed" $round $changed]
+  if {!$changed} break
 }
 estimate_parasitics -placement
 read_constraints func
@@ -240,5 +307,11 @@ close $handle
 report_clock_skew -setup > $out/reports/cts_skew.txt
 report_clock_skew -hold >> $out/reports/cts_skew.txt
 puts [exec cat $out/reports/cts_clock.txt]
+
+# a level's own clock report, from a script named in its configuration
+if {[info exists clock_report_script]} {
+  set port_arrivals_report $out/reports/cts_port_arrivals.txt
+  source $clock_report_script
+}
 
 write_db $out/4_cts.odb

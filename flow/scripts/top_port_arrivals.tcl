@@ -1,0 +1,40 @@
+# Clock arrival at the registers on the stream ports' paths against the mean of all registers, at
+# both corners, so that port-register skew is seen at every stage before sign-off.
+
+proc port_registers {} {
+  set names [dict create]
+  foreach path [find_timing_paths -path_delay max -from [get_ports {s_axis_* m_axis_tready}] \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    dict set names [get_full_name [[get_property $path endpoint] instance]] 1
+  }
+  foreach path [find_timing_paths -path_delay max -to [get_ports {s_axis_tready m_axis_t*}] \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set names [get_full_name [[get_property $path startpoint] instance]] 1
+  }
+  return $names
+}
+
+set names [port_registers]
+set all [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set lines {}
+foreach corner {slow fast} {
+  set total 0.0
+  set times {}
+  dict for {pin corners} $all {
+    set arrival [expr {[dict get $corners $corner] * 1e12}]
+    set total [expr {$total + $arrival}]
+    if {[dict exists $names [get_full_name [$pin instance]]]} {
+      lappend times [list $arrival [get_full_name $pin]]
+    }
+  }
+  set mean [expr {$total / [dict size $all]}]
+  set sorted [lsort -real -index 0 $times]
+  lassign [lindex $sorted 0] low low_pin
+  lassign [lindex $sorted end] high high_pin
+  lappend lines [format "%s corner: %d port registers from %.1f ps (%s) to %.1f ps (%s), register mean %.1f ps, worst offset %.1f ps" \
+    $corner [llength $times] $low $low_pin $high $high_pin $mean [expr {max($high - $mean, $mean - $low)}]]
+}
+set handle [open $port_arrivals_report w]
+puts $handle [join $lines \n]
+close $handle
+puts [join $lines \n]
