@@ -37,6 +37,21 @@ as one group in the constraints. Tester and package skew between channels can re
 launch in one domain and a capture in another in the same cycle is never relied on. A pattern that needs
 two domains captures them in consecutive cycles. Pattern generation must apply this rule.
 
+The capture simulation (``scripts/capture_sim.py``, make targets ``top-capture`` and ``top-capture-fault``)
+follows this rule on the top netlist written from the routed database, with the lanes as stubs as in the
+shift simulation. For each clock port in turn a random pattern is shifted into every top chain, ``scan_en``
+is dropped, only that port is pulsed, and the chains are shifted out. Every flop clocked from the two held
+ports must keep its loaded value. The first stage of each synchronizer in the pulsed domain (a flop named
+``*meta_q*``) must take the loaded value of the flop it samples, and it is loaded with the opposite value
+so that a missed capture shows. The other flops of the pulsed domain capture functional data and are not
+checked. Clock domains and sources are traced in the netlist. A clock pin is followed back through
+buffers, inverters and clock gates to its port, and a first stage's ``D`` back through every gate that
+passes exactly one of its inputs while ``scan_mode`` is 1, ``scan_en`` is 0 and the resets are inactive.
+At the top these are buffers, inverters and the synchronous reset gate of each synchronizer. The first
+stages of the reset synchronizers sample a constant 1 in this state and are checked against it. The fault
+target also pulses ``jtag_tck`` in the capture of ``clk`` and passes only when the held ``jtag_tck`` flops
+are reported changed.
+
 Chains
 ------
 
@@ -62,7 +77,9 @@ the polarity at each point, because ``SDFHx1`` has only an inverting output.
 
 Ports 0 to 83 of the top pass straight to the four lanes, 21 each in lane order. The TAP's flops that
 ``jtag_trst_n`` resets have no scan twin, so each sits in its chain behind a multiplexer on D. The TDO flop
-captures on the falling edge of ``jtag_tck`` and is not on a chain.
+(``jtag_tdo_reg``) captures on the falling edge of ``jtag_tck`` and is left off every chain, because between
+rising-edge flops it would shift half a cycle ahead of its neighbours. Its value is neither loaded nor
+unloaded by scan.
 
 The top's scan ports are timed in ``clk``, so each of the top's chains starts and ends in a flop clocked
 from ``clk``; the ``cfg_clk`` and ``jtag_tck`` branches lie inside chains, each behind a lockup latch. The
