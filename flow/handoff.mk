@@ -39,7 +39,7 @@ $(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES) $(HANDOFF_SIMS_SUMMARY)
 	@echo "$@: $$(wc -l < $@) files"
 
 $(HANDOFF_SIMS_SUMMARY): $(TOP)/6_final.odb $(LANE)/6_final.odb $(TOP)/scan_chains.txt $(LANE)/scan_chains.txt scripts/netlist_sims.py
-	$(MAKE) --no-print-directory handoff-sims
+	$(MAKE) --no-print-directory handoff-sims || (rm -f $@; false)
 
 $(HANDOFF)/handoff.rst: doc/handoff.rst
 	$(handoff_copy)
