@@ -118,7 +118,7 @@ signoff:
 	$(MAKE) lane-final lane-views top-final
 	$(MAKE) -k LANE_FLUSH_DB=$(LANE)/6_final.odb TOP_FLUSH_DB=$(TOP)/6_final.odb \
 	  lane-check lane-check-fault lane-targets lane-targets-fault lane-scan-flush lane-scan-flush-fault \
-	  top-targets top-targets-fault top-scan-flush top-scan-flush-fault reset-check reset-check-fault \
+	  top-targets top-targets-fault top-scan-flush top-scan-flush-fault top-capture top-capture-fault reset-check reset-check-fault \
 	  flat-timing flat-timing-fault handoff
 	status=0; \
 	$(SIGNOFF) run signoff/fac_lane.toml --out $(SIGNOFF_OUT)/fac_lane || status=1; \
