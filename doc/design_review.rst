@@ -166,8 +166,10 @@ Second review
      - medium
      - The test protocol pulses one clock port in each capture cycle and holds the other two low. The
        constraints stay as they are.
-     - test protocol (:doc:`test_protocol`)
-     - written, patterns not generated
+     - test protocol (:doc:`test_protocol`), capture simulation ``make top-capture`` on the top
+       netlist, once for each clock, with ``make top-capture-fault`` pulsing a second clock
+     - capture simulation passes on r12's routed netlist (10,639 chain flops, 11 first stages) and its
+       bad input fails; patterns not generated
    * - S6
      - After a core-only reset with ``ENABLE`` set, a geometry write is accepted before idle falls in the
        ``cfg_clk`` domain.
