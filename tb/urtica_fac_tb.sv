@@ -1079,6 +1079,41 @@ module urtica_fac_tb;
       if (last_cycle - first_cycle != 384) fail($sformatf("compressible rate %0.3f words a cycle, expected 16", rate));
       if (latency_max > 34) fail($sformatf("latency %0d cycles, above 34", latency_max));
       if (latency_max < 0) fail("no latency measured");
+      blocked_output();
+    endtask
+
+    // The stall protects only the window, so a chunk of 8 words must still be taken while the output
+    // is blocked and the staging FIFO is full. Its beats of 32'hFFFF_FFFF give one zero bitmap a group.
+    task blocked_output();
+      longint first_beat;
+      longint first_out;
+      longint waiting;
+      int     waited;
+      measure_latency = 1'b0;
+      configure(1024, 8);
+      first_out = output_beats;
+      ready_hold = 1000000;
+      generator.enqueue_chunk(496, 1024, 1'b1, DATA_RANDOM);
+      while (input_queue.size() > 0) @(posedge clk);
+      wait_cycles(400);
+
+      first_beat = accepted_beats;
+      for (int b = 0; b < 16; b++) generator.enqueue_beat({16{32'hFFFF_FFFF}}, b == 15, 0);
+      waited = 0;
+      while (accepted_beats < first_beat + 16 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (accepted_beats < first_beat + 16)
+        fail($sformatf("output blocked with the staging FIFO full: %0d of 16 beats of an 8-word chunk taken in %0d cycles",
+                       accepted_beats - first_beat, waited));
+      else note($sformatf("output blocked: an 8-word chunk taken in %0d cycles", waited));
+
+      ready_hold = 0;
+      settle("blocked output");
+      waiting = output_beats - first_out - 1;
+      note($sformatf("output blocked: %0d beats waited ahead of the 8-word chunk", waiting));
+      if (waiting < 500) fail($sformatf("stimulus: only %0d beats waited in the staging FIFO", waiting));
     endtask
 
     // random gaps and back-pressure over three row widths

@@ -63,7 +63,7 @@ finding or a failing test.
 | hold buffers | under 10% of cell area | lane 3.62%, top 6.15% | own target check, r09 and r11 |
 | scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 247 to 248 (0.40%), all shifted on the final netlists | own target check and scan flush, r09 and r11 |
 | line and branch coverage | at least 90% | lane 100% and 100%, top 99.6% and 98.5% | `signoff --only coverage` (also in CI) |
-| mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 17 (r12); top 26 and 18 (r11) | `signoff --only mutants` in CI |
+| mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 17 (r12); top 26 and 19 (r13 RTL) | `signoff --only mutants` in CI |
 | top DRC, LVS | no violation | DRC none; LVS one short, VDD and VSS to `lane_bist_done[0]` | sign-off, r11 |
 
 ## Build and test
@@ -155,8 +155,18 @@ yet been measured by a full sign-off.
 - The top's detailed routing takes about 2 h; the global router's incremental mode did not end on the
   top's overflow, so the route stage runs a second full global route instead.
 - The TDO flop is not on a chain (doc/test_protocol.rst).
-- Top mutants: 26 of 30. The four survivors (a capture after a write in a line-buffer SRAM wrapper, the
-  length offer's release wait, the spine's lane-BIST timeout, an inverted lane BIST done) change
-  nothing at the ports.
+- Top mutants: 26 of 30, and 19 of 20 in control. The five survivors change nothing that the
+  specification defines at the ports:
+  - A line-buffer SRAM wrapper also captures after a write, but its queue and BIST take the data two
+    cycles after the read, before that capture.
+  - The length offer leaves its release state without waiting for `len_free` to fall. The next offer
+    still waits for it, so only `STATUS.IDLE` rises sooner after the last `LEN_OUT` read, by the time
+    that `len_free` takes to fall.
+  - The spine's lane-BIST timeout never runs, and it only acts when a lane fails to report done.
+  - Lane 1's BIST done is inverted and toggles, which can delay the end of a run by one cycle.
+  - The lanes' row length is reloaded from `ROW_WORDS` in every cycle. Only a register port reset
+    changes that register under an open chunk. A lane then takes seven more quads at full rate (seen at
+    24 points of a row), and the new length reaches its line buffer after the third, so it misplaces
+    only reads and writes for quads six or more places later, which the closed chunk never has.
 - The top's cell count is above the plan's 16,000, see run r02. The locked limits plan 46,000 cells
   for the lane and 32,000 for the top, twice the specification's estimates.
