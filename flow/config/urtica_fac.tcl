@@ -60,6 +60,8 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 # middle came out of routing with up to 180 ps of slew at SS (r11) against the 60 ps at TT that
 # sign-off allows.
 set cts_args {-sink_clustering_max_diameter 25}
+# gates of the port registers moved to taps that bring them to the register mean
+set tree_balance_script flow/scripts/top_port_gates.tcl
 # arrivals at the port registers against the register mean
 set clock_report_script flow/scripts/top_port_arrivals.tcl
 set macro_clock_lead 60

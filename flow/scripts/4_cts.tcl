@@ -62,6 +62,12 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints func
 
+# a level's own balancing of the built tree, from a script named in its configuration
+if {[info exists tree_balance_script]} {
+  source $tree_balance_script
+  read_constraints func
+}
+
 # line buffer clocks from the ungated register tree
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
