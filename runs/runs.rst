@@ -207,3 +207,47 @@ from the clock tree and global routing on, so those columns are empty until then
      -
      -
      - :doc:`r12_top_fixes`
+   * - r13
+     - top
+     - clock tree
+     - -16.5
+     -
+     - +0.9 (SS), -2.2 (FF)
+     -
+     -
+     - 52,866 (placed)
+     - 9,158 (after the tree)
+     - :doc:`r13_top_spine_rtl`
+   * - r13
+     - top
+     - global route, repaired
+     - -72.8 (global routes)
+     -
+     - -15.4 (SS), -30.0 (FF)
+     - 437 markers
+     -
+     -
+     -
+     - :doc:`r13_top_spine_rtl`
+   * - r13
+     - top
+     - detailed route
+     - -132.4
+     -
+     - -25.8 (SS), -21.8 (FF)
+     -
+     - 0
+     -
+     -
+     - :doc:`r13_top_spine_rtl`
+   * - r13
+     - top
+     - final (no ECO), sign-off
+     - -132.4
+     - -26,720
+     - -25.8 (SS), -21.8 (FF)
+     -
+     - 0
+     - 65,189 (placed)
+     - 9,087
+     - :doc:`r13_top_spine_rtl`
