@@ -427,8 +427,8 @@ The SRAM macros have typical views only. The constraints give them twice the cel
 slow and fast views, so every timing figure that rests on a path through a macro is an estimate, at
 both levels. Power and drop rest on the fixed power per macro, so they are estimates too.
 
-The top is not signed off. Its last full sign-off (r11) failed eight checks, which stand in
-``signoff/pending``:
+The top is not signed off. Its last sign-off (r13, on the detailed route without the timing ECO) leaves
+three classes open, which stand in ``signoff/pending``:
 
 .. list-table:: Open sign-off items of the top
    :header-rows: 1
@@ -437,31 +437,25 @@ The top is not signed off. Its last full sign-off (r11) failed eight checks, whi
      - Open item
      - State
    * - slack
-     - setup at SS on paths into the output stream, hold at FF at a lane's inputs
-     - a timing ECO stage on the routed top is in the flow and has not yet run through sign-off
+     - setup at SS inside the compactor's pack stage, hold at SS and FF into the window's words
+     - the timing ECO stage repairs both on its estimate; its detailed routing has not yet finished on a
+       full build
    * - clocks
-     - clock skew between gated and ungated port registers, clock slew on the leaves of BIST's gated
+     - port-register skew on the window's gated words, clock slew on the leaves of the BIST's gated
        clocks
-     - smaller leaf clusters for the slew since r12, the skew not yet addressed
+     - the port registers' gates move to taps at the register mean in the clock-tree stage, not yet
+       routed
    * - electrical
      - slew after detailed routing
-     - repaired by the timing ECO stage, not yet run on a full build
-   * - routing, LVS
-     - one net crossing an inner lane beside its supply pins, shorted to VDD and VSS
-     - the slits blocked at the top since r12, whose detailed routing is clean, not yet measured by
-       sign-off
-   * - IR drop
-     - static drop over the top's limit
-     - bump pads, a denser mesh and M7 over the lanes since r12, not yet measured by sign-off
-   * - crossings, constrained
-     - chains ending outside ``clk``, a lockup latch behind a synchronizer's first stage, scan ports with
-       their hold checks cut
-     - every chain starts and ends in ``clk`` since r12, ``constrained`` passes in an early run,
-       ``crossings`` not yet rerun
+     - repaired by the timing ECO stage, not yet finished on a full build
 
-The hand-off of the top holds its GDS, final netlist, parasitics, constraints, chain definitions and the
-test protocol. It has no abstract or timing model of the top, so the chip must time the engine from the
-netlists and parasitics of both levels.
+Routing, LVS, static IR drop (1.54% against 1.8%), crossings and constrained pass since r13. Shift-mode
+hold on the gated flops' scan paths has not been signed off at the top, since the constraints before
+r13 left those paths untimed.
+
+The hand-off of each level holds its GDS, final netlist, parasitics, LEF abstract, Liberty at three
+corners, constraints by mode and corner, chain definitions and the test protocol (see *Hand-off
+package*). The top's abstract and Liberty have been written from r12's routed database only.
 
 The power at 1.25 times the incompressible stream is not measured (see `Power`_). The TDO flop is on no
 scan chain.
