@@ -454,7 +454,7 @@ hold on the gated flops' scan paths has not been signed off at the top, since th
 r13 left those paths untimed.
 
 The hand-off of each level holds its GDS, final netlist, parasitics, LEF abstract, Liberty at three
-corners, constraints by mode and corner, chain definitions and the test protocol (see *Hand-off
+corners, constraints by mode and corner, chain definitions and the test protocol (see *Urtica-FAC hand-off
 package*). The top's abstract and Liberty have been written from r12's routed database only.
 
 The power at 1.25 times the incompressible stream is not measured (see `Power`_). The TDO flop is on no
