@@ -275,3 +275,23 @@ boundary; the worst hold path lies inside the spine.
    * - routing, LVS, crossings, constrained
      - fail
      - pass
+
+The lane was signed off again in the same checkout and build folder, on the lane build the top stands on,
+with the outline goal that the limits now carry:
+
+.. code-block:: none
+
+   SIGNOFF PASS fac_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   die_area_um2=14122 setup_slack_ns=0.046512 hold_slack_ns=0.003378 power_mw=34.506
+
+A second sign-off of the top, after the lane's, wrote r13's figures to ``runs/signoff.csv`` with
+``--record`` and gave the same verdict, ``levels`` failing again with the same line although the lane's
+run now sat in the same build folder. The lane's build is reached there through a link; whether that is
+the cause was not traced.
+
+.. code-block:: none
+
+   FAIL  levels       fail fac_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL urtica_fac (not signed off): 20 passed; failed: crossings, routing, ir, lvs, constrained,
+   levels; open: slack, clocks, electrical

@@ -21,15 +21,15 @@ The lane partition is signed off; the top is not. Lane figures come from a clean
 route, without the timing ECO), bench figures from the RTL at `4061e71`. The two commits after r13's build (`9a7070a`, `4061e71`)
 change the clock-tree stage and the shift-mode constraints; no build has used them yet.
 
-- Lane: `SIGNOFF PASS fac_lane`, all 28 checks, on a build from a clean clone (r12): slack in all four
+- Lane: `SIGNOFF PASS fac_lane`, all 28 checks, on a build from a clean clone (r12), and all 29 with the
+  outline goal on the same build in r13's sign-off folder: slack in all four
   modes at SS and FF, static drop 0.56% against 0.6%, DRC, LVS, equivalence, crossings, gatesim, coverage
   and mutants among them. Its abstract and its three timing views, one corner a session, are what the top
   is built on.
 - Top: the sign-off of r13 (`SIGNOFF FAIL urtica_fac`) passes routing, LVS, static IR drop, crossings and
   constrained, which r11 failed, besides DRC, equivalence, gatesim (the bench's runs, `bist` and
-  `tap` among them, on the final netlist), macros, grid and power. `levels` and `record` failed for want
-of a lane sign-off in the same build folder and of r13's figures in `runs/signoff.csv` (see the open
-items). Three classes stay open in
+  `tap` among them, on the final netlist), macros, grid and power. `levels` fails (see the open items); the
+top's figures in `runs/signoff.csv` are r13's, written by a second sign-off run with `--record`. Three classes stay open in
   `signoff/pending`: slack (-132.4 ps setup at SS, -25.8 ps hold at SS), clocks (port-register skew 162.6
   ps against 50 at SS, clock slew 218.7 ps against 60 at TT) and electrical (1,147 pins over the 320 ps
   slew limit at SS). The timing ECO stage, which repaired its estimate to +0.1 ps setup and +15.0 ps hold
@@ -151,8 +151,9 @@ with their figures and causes.
 - Shift-mode timing: see the state above. The constraints since `4061e71` time every gated flop's scan
   path; no build has repaired hold with them. The lane is signed off on the earlier constraints, and its
   final database meets shift hold with the new ones at +4.6 ps (a probe, not sign-off).
-- `levels` failed in r13's sign-off only because no lane sign-off had run beside it in that build folder,
-  and `record` because `runs/signoff.csv` still holds r11's figures for the top.
+- `levels` fails in r13's sign-off with "fac_lane: no run of its own has judged this GDS", also in a
+  second run made after the lane's `SIGNOFF PASS` in the same build folder, where the lane's build is
+  reached through a link; the cause is not traced.
 - The global routes of the top keep about 430 overflow markers after repair (r13: 437), one gcell row of
   four M6 tracks along a band over an inner lane, where the outer lanes' buses, the root clock net and
   the nets between the placement's long-wire buffers meet. The detailed router clears them (r12, r13).
