@@ -60,8 +60,9 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 # middle came out of routing with up to 180 ps of slew at SS (r11) against the 60 ps at TT that
 # sign-off allows.
 set cts_args {-sink_clustering_max_diameter 25}
-# gates of the port registers moved to taps that bring them to the register mean
-set tree_balance_script flow/scripts/top_port_gates.tcl
+# clock buffers moved to the registers that they drive, then the gates of the port registers moved
+# to taps that bring them to the register mean
+set tree_balance_script flow/scripts/top_tree_balance.tcl
 # arrivals at the port registers against the register mean
 set clock_report_script flow/scripts/top_port_arrivals.tcl
 set macro_clock_lead 60
@@ -72,10 +73,15 @@ set cts_fix_script flow/scripts/top_cts_fix.tcl
 
 # repair on the global routes
 set route_repair 1
+# Slew and load are repaired with a fifth in hand, since the extracted wires came out heavier than
+# the global routes' estimate: over 21,333 nets of r13, 1.10 times its capacitance at the median and
+# 1.36 at the ninetieth percentile, and 1,147 pins over the slew limit at SS after routing.
+set route_repair_design_args {-slew_margin 20 -cap_margin 20}
 
 # a timing ECO on the routed database, which the final stage then takes
 set final_source 5_eco
 
 # The detailed router stops after 30 iterations, so that the overflow it starts with cannot hold the
-# build for its full 64. What is left is written to the route's violation report.
-set detailed_route_args {-droute_end_iter 30}
+# build for its full 64. What is left is written to the route's violation report, and the violations
+# after each iteration to reports of their own, which show what its first iterations repair.
+set detailed_route_args {-droute_end_iter 30 -drc_report_iter_step 1}

@@ -55,7 +55,10 @@ if {[info exists route_repair] && $route_repair} {
   foreach corner {slow fast} {
     read_spef -corner $corner $out/5_grt_$corner.spef
   }
-  repair_design
+  if {![info exists route_repair_design_args]} {
+    set route_repair_design_args {}
+  }
+  repair_design {*}$route_repair_design_args
   repair_timing -setup -repair_tns 100
   if {![info exists hold_modes]} {
     unset_case_analysis [get_ports scan_en]

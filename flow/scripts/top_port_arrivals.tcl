@@ -1,4 +1,4 @@
-# Clock arrival at the registers on the stream ports' paths against the mean of all registers, at
+# Clock arrival at the registers on the paths of the ports timed in clk against the mean of all registers, at
 # both corners, so that port-register skew is seen at every stage before sign-off.
 
 source flow/scripts/top_port_registers.tcl

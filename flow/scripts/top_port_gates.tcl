@@ -1,19 +1,11 @@
-# Sourced by the clock-tree stage right after the tree is built. The tree builder hangs the clock
-# gates on a tree of their own, and the gated port registers came out up to 52 ps off the register
-# mean at SS (r13) against the 50 ps allowed. Each gate whose registers include a port register is
-# moved to the tap of the ungated tree that brings the mean of its registers to the mean of all
-# registers, at the slow corner. Only a gate hung on the ungated tree moves, and only onto it.
+# Sourced by top_tree_balance.tcl in the clock-tree stage, after the clock leaves have moved. The
+# tree builder hangs the clock gates on a tree of their own, and the gated port registers came out up
+# to 52 ps off the register mean at SS (r13) against the 50 ps allowed. Each gate whose registers
+# include a port register is moved to the tap of the ungated tree that brings the mean of its
+# registers to the mean of all registers, at the slow corner. Only a gate hung on the ungated tree
+# moves, and only onto it.
 
 source flow/scripts/top_port_registers.tcl
-
-proc gate_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 
 proc gate_slow_arrival {iterm} {
   set pin [get_pins [$iterm getName]]
@@ -25,7 +17,7 @@ proc gate_slow_arrival {iterm} {
 proc gate_above {iterm} {
   set net [$iterm getNet]
   for {set step 0} {$step < 40 && $net ne "NULL"} {incr step} {
-    set driver [gate_driver $net]
+    set driver [clock_net_driver $net]
     if {$driver eq "NULL"} {
       return NULL
     }
@@ -64,7 +56,7 @@ proc gate_taps {} {
 
 set gate_dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set port_names [port_registers]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   estimate_parasitics -placement
 
   # register arrivals, by the gate above each port register

@@ -1,0 +1,63 @@
+# Sourced by top_tree_balance.tcl in the clock-tree stage right after the tree is built. The
+# tree builder leaves some buffers of a small gated tree at their branch point, far from the
+# registers that they drive: on r13, clkbuf_4_10_0 of the BIST's seed clock stood 163 um from its
+# eleven check registers, and their clock pins came out of routing with 218.7 ps of slew at TT
+# against the 60 ps that sign-off allows. Each such buffer moves to the median of its registers,
+# which shortens its leaf wire by as much as it lengthens its input wire, so that the arrival
+# changes little while the slew at the registers falls. Legalization follows in the stage.
+
+set leaf_reach_um 50.0
+
+proc leaf_median {values} {
+  set values [lsort -integer $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+set leaf_moved {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [clock_net_driver $net]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isFixed]} continue
+
+  # only a net whose loads are registers and the tree's dummy loads
+  set xs {}
+  set ys {}
+  set dummies {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    } else {
+      incr other
+    }
+  }
+  if {$other || ![llength $xs]} continue
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set reach 0.0
+  foreach x $xs y $ys {
+    set reach [expr {max($reach, (abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu))}]
+  }
+  if {$reach <= $leaf_reach_um} continue
+  set x [leaf_median $xs]
+  set y [leaf_median $ys]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach dummy $dummies {
+    $dummy setLocation $x $y
+    $dummy setPlacementStatus PLACED
+  }
+  lappend leaf_moved [format "%s: %d registers, farthest %.0f um before" [$buffer getName] [llength $xs] $reach]
+}
+puts "clock leaves: [llength $leaf_moved] buffers moved to their registers' median"
+if {[llength $leaf_moved]} {
+  puts [join $leaf_moved \n]
+}
+estimate_parasitics -placement
