@@ -17,14 +17,9 @@ $(LANE)/4_cts.odb: $(LANE)/stamps/cts
 $(LANE)/stamps/route: $(LANE)/4_cts.odb flow/scripts/5_route.tcl flow/sdc/fac_lane.sdc $(PHYS_SCRIPTS) $(LANE_CONFIG) FORCE
 	$(stamp)
 
-# Detailed routing is most of the lane's build (49 minutes at 4 threads, r14), so it runs at a thread
-# count of its own, pinned like the rest.
-LANE_ROUTE_THREADS := 8
-
 $(LANE)/5_route.odb: $(LANE)/stamps/route
 	@mkdir -p $(LANE)/logs
-	$(LANE_ENV) OMP_NUM_THREADS=$(LANE_ROUTE_THREADS) /usr/bin/time -f "route %e s %M kB" \
-	  openroad -no_init -exit -threads $(LANE_ROUTE_THREADS) flow/scripts/5_route.tcl -log $(LANE)/logs/5_route.log > /dev/null \
+	$(LANE_ENV) /usr/bin/time -f "route %e s %M kB" $(OPENROAD) flow/scripts/5_route.tcl -log $(LANE)/logs/5_route.log > /dev/null \
 	  || (tail -n 20 $(LANE)/logs/5_route.log; false)
 	sed -n '/Final congestion report/,/^Total/p' $(LANE)/logs/5_route.log > $(LANE)/reports/congestion.txt
 	cat $(LANE)/reports/congestion.txt $(LANE)/reports/route_slack.txt

@@ -52,11 +52,17 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
+# A cell is known by its master's name without the threshold flavor, since the flavors of a cell
+# share its footprint and pins, so that a swap of flavor alone reroutes nothing.
+proc cell_footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
+  lassign [$inst getLocation] x y
+  return [list $name $x $y]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-  lassign [$inst getLocation] x y
-  dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
+  dict set before [$inst getName] [cell_footprint $inst]
 }
 set net_before [dict create]
 foreach net [$block getNets] {
@@ -64,16 +70,30 @@ foreach net [$block getNets] {
   dict set net_before [$net getName] [net_pins $net]
 }
 
-# repair, setup last so that the hold buffers' delay is seen, then legalization with the unchanged
-# cells locked, so that only new and resized cells move. Pin swaps are left out, since they change a
-# net's pins without moving a cell.
 proc cell_changed {inst} {
   global before
-  lassign [$inst getLocation] x y
   set name [$inst getName]
-  return [expr {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] $x $y]}]
+  return [expr {![dict exists $before $name] || [dict get $before $name] ne [cell_footprint $inst]}]
 }
-repair_design
+
+# Setup first by threshold flavor, which needs no new routing. The rerouting that the resizer's
+# changes need took the detailed router as long as the route stage itself: 1,800 changed cells and
+# 3,547 nets began its first iteration with 41,851 violations in a trial on r13.
+source flow/scripts/eco_vt.tcl
+set handle [open $out/reports/eco_slack.txt a]
+foreach corner {slow fast} {
+  puts $handle [format "func %s setup worst slack %.1f ps, hold worst slack %.1f ps (%d cells swapped to a faster flavor)" \
+    $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] $eco_vt_swaps]
+}
+close $handle
+
+# The resizer then repairs what is left, setup last so that the hold buffers' delay is seen, and
+# legalization follows with the unchanged cells locked, so that only new and resized cells move. Pin
+# swaps are left out, since they change a net's pins without moving a cell.
+if {![info exists route_repair_design_args]} {
+  set route_repair_design_args {}
+}
+repair_design {*}$route_repair_design_args
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 if {[info exists hold_modes]} {
@@ -107,9 +127,11 @@ foreach inst $locked {
 }
 check_placement
 
-# Wires come off every net of a changed cell, every net whose pins changed, every net of a cell that
-# abuts a changed one in its row (whose pin access the new neighbour can take), and every net that the
-# routed database left with a violation.
+# Wires come off the nets of new, resized and moved cells and the nets whose pins changed, and no
+# others. Taking them also off every cell that abuts a changed one in its row rerouted 5,839 nets for
+# 1,206 changed cells, and the detailed router's first pass then left 40,099 violations after 28
+# minutes (r13). Only where a pin is left without an access point do its cell's other nets lose
+# theirs too (below).
 set nets [dict create]
 proc take_nets {inst} {
   global nets
@@ -117,25 +139,6 @@ proc take_nets {inst} {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets [$net getName] $net
-    }
-  }
-}
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [expr {round(0.3 * $dbu)}]
-
-# the nets of a cell and of the cells beside it in its row
-proc take_neighbourhood {inst} {
-  global rows reach
-  set box [$inst getBBox]
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry left right neighbour
-    if {$right >= [$box xMin] - $reach && $left <= [$box xMax] + $reach} {
-      take_nets $neighbour
     }
   }
 }
@@ -154,33 +157,22 @@ set changed 0
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock] || ![cell_changed $inst]} continue
   incr changed
-  take_neighbourhood $inst
+  take_nets $inst
 }
+set repinned 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_pins $net]} {
+    if {![dict exists $nets $name]} {
+      incr repinned
+    }
     dict set nets $name $net
   }
 }
-set violated 0
-if {[file exists $out/reports/route_drc.rpt]} {
-  set handle [open $out/reports/route_drc.rpt]
-  foreach line [split [read $handle] \n] {
-    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-      set name [string map {\\ {}} $name]
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets $name]} {
-        dict set nets $name $net
-        incr violated
-      }
-    }
-  }
-  close $handle
-}
 strip_wires
 set handle [open $out/reports/eco_slack.txt a]
-puts $handle "cells changed $changed, nets rerouted [dict size $nets], $violated of them for a violation left by routing"
+puts $handle "cells changed $changed, nets rerouted [dict size $nets], $repinned of them only for a changed pin list"
 close $handle
 
 # A full global route gives the unrouted nets their guides, since with overflow left the incremental
@@ -191,8 +183,10 @@ global_route -congestion_report_file $out/reports/congestion_eco.rpt {*}$global_
 # router stopped in its third iteration on a scan input of a cell that the ECO had not touched
 # (DRT-1231, stage_bist_rdata[444]_reg/SI), whose net it had ripped up (trial on r11); pin_access run
 # alone on the same legalized database gave that pin an access point. Should a pin still be left
-# without one, its cell's nets and its neighbours' lose their wires too, and routing starts again, at
-# most three times.
+# without one (u_bist.g_stage[0].u_slice.mismatch_q[9]_reg/SE in a trial on r13), the nets of its
+# cell lose their wires too, and routing starts again, at most four times. Taking the nets of the
+# cells beside it as well doubled the first iteration's violations in that trial.
+# The database keeps the backslashes of escaped names, so a cell is looked up by its name as given.
 if {![info exists detailed_route_args]} {
   set detailed_route_args {}
 }
@@ -205,16 +199,22 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $said -> inst_name pin_name]} {
+  set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $said]
+  if {$attempt >= 4 || ![llength $pins]} {
     error "eco: detailed route stopped: $message"
   }
-  set inst [$block findInst [string map {\\ {}} $inst_name]]
-  if {$inst eq "NULL"} {
-    error "eco: detailed route stopped on $inst_name, which is not in the database: $message"
-  }
-  puts "eco: $inst_name/$pin_name has no access point, its cell's nets and its neighbours' are rerouted"
   set nets [dict create]
-  take_neighbourhood $inst
+  foreach {-> inst_name pin_name} $pins {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: detailed route stopped on $inst_name, which is not in the database: $message"
+    }
+    puts "eco: $inst_name/$pin_name has no access point, its cell's nets are rerouted"
+    take_nets $inst
+  }
   strip_wires
 }
 set violations [drt::detailed_route_num_drvs]

@@ -7,6 +7,7 @@
 # changes little while the slew at the registers falls. Legalization follows in the stage.
 
 set leaf_reach_um 50.0
+set leaf_dbu [$block getDbUnitsPerMicron]
 
 proc leaf_median {values} {
   set values [lsort -integer $values]
@@ -43,7 +44,7 @@ foreach net [$block getNets] {
   lassign [$buffer getLocation] buffer_x buffer_y
   set reach 0.0
   foreach x $xs y $ys {
-    set reach [expr {max($reach, (abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu))}]
+    set reach [expr {max($reach, (abs($x - $buffer_x) + abs($y - $buffer_y)) / double($leaf_dbu))}]
   }
   if {$reach <= $leaf_reach_um} continue
   set x [leaf_median $xs]
