@@ -5,18 +5,18 @@ fac_lane,bench_incompressible_words_per_cycle,15.515
 fac_lane,bench_latency_cycles,23
 fac_lane,bench_steady_end_ns,3927.9
 fac_lane,bench_steady_start_ns,1815.9
-fac_lane,cell_area_um2,3913.48
+fac_lane,cell_area_um2,3926.45
 fac_lane,core_area_um2,13602.7
 fac_lane,die_area_um2,14121.9
 fac_lane,excepted_endpoints,0
-fac_lane,exceptions,1
-fac_lane,hold_slack_ns,0.003378
+fac_lane,exceptions,2
+fac_lane,hold_slack_ns,0.008128
 fac_lane,period_ns,1
-fac_lane,power_mw,34.5056
-fac_lane,setup_slack_ns,0.046512
+fac_lane,power_mw,34.5834
+fac_lane,setup_slack_ns,0.065092
 fac_lane,synth_cells,21418
-fac_lane,timed_endpoints,43900
-fac_lane,wire_length_um,205766
+fac_lane,timed_endpoints,43928
+fac_lane,wire_length_um,210229
 urtica_fac,bench_compressible_words_per_cycle,16
 urtica_fac,bench_cycles,5214
 urtica_fac,bench_incompressible_words_per_cycle,15.515
