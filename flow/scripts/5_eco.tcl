@@ -8,8 +8,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 
-# Timing ECO on the routed database: repair against the extracted parasitics, legalization of the
-# new and resized cells only, and routing of the nets whose wires that disturbs.
 
 # the level's routing setup, for the global route that gives the changed nets their guides
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
@@ -21,11 +19,9 @@ if {[info exists route_setup_script]} {
   source $route_setup_script
 }
 
-# The extracted parasitics stand for every net that the repair leaves. The resizer estimates the
-# nets that it changes from placement, since with the global routes as its source it would reroute
-# each change at once. Parasitics come before the constraints and again after them, since the port
-# delays count from the registers' mean clock arrival. Once the repair has begun they are not read
-# again, since a net that a buffer has split keeps its name and would get its old parasitics back.
+# Extracted parasitics for the untouched nets, placement estimates for changed ones. They are read
+# before and after the constraints, because the port delays count from the mean clock arrival, and
+# never again once repair begins, because a split net keeps its name and would get its old values.
 proc annotate {} {
   global out
   estimate_parasitics -placement
@@ -43,8 +39,7 @@ foreach corner {slow fast} {
 }
 close $handle
 
-# cells and nets as routed, so that only the nets of new, resized or moved cells and the nets whose
-# pins changed lose their wires
+# cells and nets as routed
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -52,8 +47,7 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-# A cell is known by its master's name without the threshold flavor, since the flavors of a cell
-# share its footprint and pins, so that a swap of flavor alone reroutes nothing.
+# a flavor swap keeps footprint and pins, so the flavor is left out of a cell's identity
 proc cell_footprint {inst} {
   regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
   lassign [$inst getLocation] x y
@@ -76,9 +70,8 @@ proc cell_changed {inst} {
   return [expr {![dict exists $before $name] || [dict get $before $name] ne [cell_footprint $inst]}]
 }
 
-# Setup first by threshold flavor, which needs no new routing. The rerouting that the resizer's
-# changes need took the detailed router as long as the route stage itself: 1,800 changed cells and
-# 3,547 nets began its first iteration with 41,851 violations in a trial on r13.
+# Setup by flavor first, since it reroutes nothing. Rerouting the resizer's 3,547 nets on r13 took
+# the detailed router as long as a full route (41,851 violations after its first iteration).
 source flow/scripts/eco_vt.tcl
 set handle [open $out/reports/eco_slack.txt a]
 foreach corner {slow fast} {
@@ -87,9 +80,8 @@ foreach corner {slow fast} {
 }
 close $handle
 
-# The resizer then repairs what is left, setup last so that the hold buffers' delay is seen, and
-# legalization follows with the unchanged cells locked, so that only new and resized cells move. Pin
-# swaps are left out, since they change a net's pins without moving a cell.
+# Resizer for the rest, setup last to see the hold buffers. Pin swaps would change a net's pins
+# without moving a cell, so they are left out.
 if {![info exists route_repair_design_args]} {
   set route_repair_design_args {}
 }
@@ -127,11 +119,7 @@ foreach inst $locked {
 }
 check_placement
 
-# Wires come off the nets of new, resized and moved cells and the nets whose pins changed, and no
-# others. Taking them also off every cell that abuts a changed one in its row rerouted 5,839 nets for
-# 1,206 changed cells, and the detailed router's first pass then left 40,099 violations after 28
-# minutes (r13). Only where a pin is left without an access point do its cell's other nets lose
-# theirs too (below).
+# wires off the changed cells' nets and the nets whose pins changed
 set nets [dict create]
 proc take_nets {inst} {
   global nets
@@ -179,14 +167,9 @@ close $handle
 # one did not end (r11). The detailed router then routes only the nets without wires.
 global_route -congestion_report_file $out/reports/congestion_eco.rpt {*}$global_route_args
 
-# Access points for every pin, stored in the database for the detailed router. Without them the
-# router stopped in its third iteration on a scan input of a cell that the ECO had not touched
-# (DRT-1231, stage_bist_rdata[444]_reg/SI), whose net it had ripped up (trial on r11); pin_access run
-# alone on the same legalized database gave that pin an access point. Should a pin still be left
-# without one (u_bist.g_stage[0].u_slice.mismatch_q[9]_reg/SE in a trial on r13), the nets of its
-# cell lose their wires too, and routing starts again, at most four times. Taking the nets of the
-# cells beside it as well doubled the first iteration's violations in that trial.
-# The database keeps the backslashes of escaped names, so a cell is looked up by its name as given.
+# The router can stop on a pin without an access point (DRT-1231), even on a cell that the ECO did
+# not touch (r11, r13 trials). That cell's nets then lose their wires and routing starts again, at
+# most four times. Cells are looked up by the escaped name that the database keeps.
 if {![info exists detailed_route_args]} {
   set detailed_route_args {}
 }

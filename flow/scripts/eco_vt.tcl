@@ -1,8 +1,5 @@
-# Setup repair by threshold voltage alone, sourced by the timing ECO. The kit's three flavors of a
-# cell share one footprint and one pin layout, so a swap leaves every wire as routed and needs no new
-# routing. Each round takes the paths that miss setup at the slow corner and swaps every logic cell
-# and buffer on them that is not yet in the fastest flavor allowed; registers and clock gates keep
-# their cells. Rounds end when no endpoint misses or no cell is left to swap.
+# The flavors of a cell share footprint and pins, so a swap to SLVT on a failing path needs no new
+# routing. Registers and clock gates keep their cells.
 
 set eco_vt_fast SL
 

@@ -1,10 +1,6 @@
-# Sourced by top_tree_balance.tcl in the clock-tree stage right after the tree is built. The
-# tree builder leaves some buffers of a small gated tree at their branch point, far from the
-# registers that they drive: on r13, clkbuf_4_10_0 of the BIST's seed clock stood 163 um from its
-# eleven check registers, and their clock pins came out of routing with 218.7 ps of slew at TT
-# against the 60 ps that sign-off allows. Each such buffer moves to the median of its registers,
-# which shortens its leaf wire by as much as it lengthens its input wire, so that the arrival
-# changes little while the slew at the registers falls. Legalization follows in the stage.
+# The tree builder can leave a buffer of a small gated tree at its branch point, far from its
+# registers (r13: 163 um, 218.7 ps of clock slew at TT). Such a buffer moves to the registers'
+# median, which trades leaf wire for input wire and keeps the arrival close.
 
 set leaf_reach_um 50.0
 set leaf_dbu [$block getDbUnitsPerMicron]

@@ -1,8 +1,5 @@
-# The registers on the paths of the ports that are timed in clk, by instance name: every endpoint of a
-# path from an input and every startpoint of a path to an output, clock gates left out. The scan
-# ports count too, since in func the chains' first and last flops are on port paths as well; with the
-# stream ports alone the set held 1,545 registers on r13's routed top, against sign-off's 1,636, and
-# sign-off's worst, a window word of the compactor, was among those left out.
+# Registers on every port path in clk, scan ports included, since sign-off counts the chains' ends
+# too (r13: 1,545 with the stream ports alone against sign-off's 1,636).
 proc port_registers {} {
   set names [dict create]
   set inputs [get_ports -quiet {s_axis_* m_axis_tready scan_in* scan_en scan_mode rst_n}]
