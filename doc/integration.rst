@@ -427,8 +427,8 @@ The SRAM macros have typical views only. The constraints give them twice the cel
 slow and fast views, so every timing figure that rests on a path through a macro is an estimate, at
 both levels. Power and drop rest on the fixed power per macro, so they are estimates too.
 
-The top is not signed off. Its last sign-off (r13, on the detailed route without the timing ECO) leaves
-three classes open, which stand in ``signoff/pending``:
+The top is not signed off. Its last sign-off (r13, on the detailed route without the timing ECO) left
+three classes open, and the routing of r14 a fourth. They stand in ``signoff/pending``:
 
 .. list-table:: Open sign-off items of the top
    :header-rows: 1
@@ -437,21 +437,24 @@ three classes open, which stand in ``signoff/pending``:
      - Open item
      - State
    * - slack
-     - setup at SS inside the compactor's pack stage, hold at SS and FF into the window's words
-     - the timing ECO stage repairs both on its estimate; its detailed routing has not yet finished on a
-       full build
+     - setup at SS inside the compactor's pack stage, hold at SS and FF into the window's words (r13),
+       hold at FF on scan inputs (r14)
+     - the timing ECO swaps failing paths to SLVT first (r14: -83.5 to -4.8 ps at SS without new
+       routing); its resizer changes have not been routed on a full build
    * - clocks
      - port-register skew on the window's gated words, clock slew on the leaves of the BIST's gated
-       clocks
-     - the port registers' gates move to taps at the register mean in the clock-tree stage, not yet
-       routed
+       clocks (r13)
+     - far leaf buffers move to their registers and the port-register set matches sign-off's since r14;
+       r14's tree still spread the port registers over 75.2 ps at SS and hung the lanes about 110 ps late
    * - electrical
      - slew after detailed routing
-     - repaired by the timing ECO stage, not yet finished on a full build
+     - the repair on the global routes keeps 20% in hand since r14; the rest is the ECO's
+   * - routing
+     - two nets across inner lanes left with shorts to the lanes' M6 straps (r14)
+     - the M6 bands over the inner lanes were full; r13's placement routed clean
 
-Routing, LVS, static IR drop (1.54% against 1.8%), crossings and constrained pass since r13. Shift-mode
-hold on the gated flops' scan paths has not been signed off at the top, since the constraints before
-r13 left those paths untimed.
+Routing, LVS, static IR drop (1.54% against 1.8%), crossings and constrained passed in r13. The lane is
+signed off with shift-mode hold on its gated flops' scan paths timed (r14); the top has not been.
 
 The hand-off of each level holds its GDS, final netlist, parasitics, LEF abstract, Liberty at three
 corners, constraints by mode and corner, chain definitions and the test protocol (see *Urtica-FAC hand-off

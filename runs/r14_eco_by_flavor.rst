@@ -117,3 +117,81 @@ second run wrote the lane's figures to ``runs/signoff.csv`` with ``--record``:
 The lane that the top of this run stands on is the earlier routing without the repair (its views were
 written before the sign-off showed the miss), so the top is built on a lane that fails hold by 11.8 ps
 on its own.
+
+Top: placement and clock tree
+-----------------------------
+
+The top was placed on that earlier lane (52,586 cells, 7,845.4 um2, 85.61% of the core with taps and
+macros) and its first clock-tree stage stopped at once: the leaf script read the database unit, which
+the stage sets only after the hook. With that fixed:
+
+.. code-block:: none
+
+   clock leaves: 11 buffers moved to their registers' median
+   port gates 1: 45 gates, register mean 421.0 ps, worst gate mean 52.3 ps off, 31 moved (slow corner)
+   port gates 5: 45 gates, register mean 433.2 ps, worst gate mean 29.8 ps off, 10 moved (slow corner)
+   slow corner: 1639 port registers from 412.9 ps (u_out_slice.skid_q[509]_reg/CLK) to 525.8 ps
+                (length_data[22]_reg/CLK), register mean 450.5 ps, worst offset 75.2 ps
+   u_lane0 .. u_lane3: 41.8, 58.2, 39.8, 53.0 ps ahead of the registers (fast corner), target 161.0
+   hold buffers 9027, 658.1 um2, 7.29% of 9029.6 um2 standard cell area
+   func     slow setup worst slack   -10.2 ps, hold worst slack    14.0 ps
+   func     fast setup worst slack   204.6 ps, hold worst slack    -2.6 ps
+
+Two things went the wrong way. The port registers now include the scan chains' ends, and their spread
+grew to 75.2 ps at SS (r13 on its narrower set: 52.0 ps); the gate moves oscillate after the third
+round. The lanes hang about 110 ps late: this tree's register mean is 265.7 ps at FF against r13's
+327.6, so a lane's pin must see the clock near 105 ps, and the earliest tap, wired straight to the lane's
+buffer across up to 300 um, gave 205 to 223 ps. The stage's loop found no earlier tap and stopped with
+the error standing. A lane needs a repeated clock path from the root, or the register tree a delay at
+its root, for the next build.
+
+Top: routing
+------------
+
+.. code-block:: none
+
+   global route overflow markers 499
+   func slow setup worst slack -78.0 ps, hold worst slack -2.2 ps (global routes)
+   func slow setup worst slack -41.6 ps, hold worst slack 25.0 ps (global routes, repaired)
+   func fast setup worst slack 204.6 ps, hold worst slack 3.5 ps (global routes, repaired)
+   [INFO RSZ-0034] Found 271 slew violations.
+   [INFO RSZ-0038] Inserted 157 buffers in 187 nets.
+   [INFO RSZ-0032] Inserted 865 hold buffers.
+   violations by iteration: 23464 3769 3133 405 255 224 195 146 ... 111 173 130 113 106 106
+   detailed route violations 102
+   route 6781.92 s 30015388 kB
+
+The first iterations did less work than r13's (23,464 and 3,769 against 29,419 and 6,557), but the
+router stopped at its 30-iteration limit with 102 violations, all on two nets that cross an inner lane:
+``clknet_3_0_0_clk_regs``, from a tree buffer at the spine's west edge to a leaf buffer in the channel
+between ``u_lane0`` and ``u_lane1`` (74 of them, shorts to the lane's M6 supply straps and its
+obstructions), and ``lane_data[378]`` across ``u_lane2``. The global routes kept 771 overflow markers
+after the repair (r13: 437), so the M6 bands over the inner lanes had no track left for either net.
+
+.. image:: pictures/top_r14_route.png
+   :width: 900
+
+Top: timing ECO
+---------------
+
+The stage first stopped right after the swaps, in ``repair_design`` (``EST-0104 inconsistent parasitics
+state``): the swaps leave the resizer's parasitics in a state it refuses. The parasitics are now read
+again after the swaps, before any net changes, and the stage was run again by hand on the same routed
+database with the flow's command line (a second make would have rebuilt the lane first, whose
+configuration had changed in the meantime).
+
+.. code-block:: none
+
+   func slow setup worst slack -83.5 ps, hold worst slack -9.6 ps (routed, before)
+   func fast setup worst slack 195.2 ps, hold worst slack -45.1 ps (routed, before)
+   eco: threshold round 1, 281 paths missing setup at SS, 976 cells swapped, worst slack now -4.8 ps
+   [INFO RSZ-0034] Found 388 slew violations.
+   [INFO RSZ-0038] Inserted 241 buffers in 321 nets.
+   [INFO RSZ-0032] Inserted 575 hold buffers.
+   func slow setup worst slack 0.6 ps, hold worst slack 31.7 ps (repaired, placement estimate for changed nets)
+   func fast setup worst slack 204.2 ps, hold worst slack 15.0 ps (repaired, placement estimate for changed nets)
+   cells changed 895, nets rerouted 1732, 0 of them only for a changed pin list
+
+The worst hold misses on the routes are scan inputs (``u_nw_forward.capture_q[13]_reg/SI`` at -45.1 ps at
+FF), which the clock-tree stage's estimate had at -2.6 ps: the extracted tree's skew is far above the
+estimate's, as in r13. The slew count is the repair's own, with its 20% margin (over 256 ps).

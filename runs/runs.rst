@@ -251,3 +251,36 @@ from the clock tree and global routing on, so those columns are empty until then
      - 65,189 (placed)
      - 9,087
      - :doc:`r13_top_spine_rtl`
+   * - r14
+     - lane
+     - final, sign-off (repair on the global routes)
+     - +65.1
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 24,995 (placed)
+     - 3,926
+     - :doc:`r14_eco_by_flavor`
+   * - r14
+     - top
+     - clock tree
+     - -10.2
+     -
+     - -2.6 (FF)
+     -
+     -
+     - 52,586 (placed)
+     - 9,030
+     - :doc:`r14_eco_by_flavor`
+   * - r14
+     - top
+     - detailed route
+     - -83.5
+     -
+     - -9.6 (SS), -45.1 (FF)
+     - 499 markers
+     - 102
+     -
+     -
+     - :doc:`r14_eco_by_flavor`

@@ -16,33 +16,34 @@ and the scan test protocol in [doc/test_protocol.rst](doc/test_protocol.rst). Ru
 
 ## State
 
-The lane partition is signed off; the top is not. Lane figures come from a clean clone of commit `6594106`
-(run r12), the top's from run r13, built at commit `f402f18` and signed off from `2c16c0e` (on its detailed
-route, without the timing ECO), bench figures from the RTL at `4061e71`. The two commits after r13's build (`9a7070a`, `4061e71`)
-change the clock-tree stage and the shift-mode constraints; no build has used them yet.
+The lane partition is signed off; the top is not. Lane figures come from run r14, a build of the
+lane's inputs as they stand since commit `33eb57f`, made and signed off in a build folder of its own.
+The top's sign-off figures come from run r13, built at `f402f18` and signed off on its detailed route
+without the timing ECO. The top of r14, built at `0501e39` on the lane's earlier routing, reached
+detailed routing and its ECO and was not signed off. Bench figures come from the RTL at `4061e71`.
 
-- Lane: `SIGNOFF PASS fac_lane`, all 28 checks, on a build from a clean clone (r12), and all 29 with the
-  outline goal on the same build in r13's sign-off folder: slack in all four
-  modes at SS and FF, static drop 0.56% against 0.6%, DRC, LVS, equivalence, crossings, gatesim, coverage
-  and mutants among them. Its abstract and its three timing views, one corner a session, are what the top
-  is built on.
+- Lane: `SIGNOFF PASS fac_lane`, 27 checks, on the shift-mode constraints that time every gated flop's
+  scan path (r14; `lock`, which had nothing to compare with in that folder, passes in CI): slack in all four modes at SS and FF (+65.1 ps setup at SS, +8.1 ps hold at FF), static drop,
+  DRC, LVS, equivalence, crossings, gatesim, coverage and mutants among them. The lane now repairs hold,
+  slew and load on its global routes, since a routing without that repair missed hold by 11.8 ps at FF
+  (r14). Its abstract and its three timing views, one corner a session, are what the top is built on;
+  r14's top still stood on the earlier routing.
 - Top: the sign-off of r13 (`SIGNOFF FAIL urtica_fac`) passes routing, LVS, static IR drop, crossings and
-  constrained, which r11 failed, besides DRC, equivalence, gatesim (the bench's runs, `bist` and
-  `tap` among them, on the final netlist), macros, grid and power. `levels` fails (see the open items); the
-top's figures in `runs/signoff.csv` are r13's, written by a second sign-off run with `--record`. Three classes stay open in
-  `signoff/pending`: slack (-132.4 ps setup at SS, -25.8 ps hold at SS), clocks (port-register skew 162.6
-  ps against 50 at SS, clock slew 218.7 ps against 60 at TT) and electrical (1,147 pins over the 320 ps
-  slew limit at SS). The timing ECO stage, which repaired its estimate to +0.1 ps setup and +15.0 ps hold
-  at FF, did not finish its detailed routing (r13), so none of these has had its ECO.
-  On the same database the top's own checks pass, each failing on its bad input: targets, the scan flush
-  through all 43 chains and the capture simulation of each clock; flat timing with the lanes' netlists and
-  parasitics runs and fails on the same paths and figures as the top alone (-132.4 ps setup, -25.8 ps
-  hold), so the lane boundary adds no miss.
-- Shift-mode timing has been incomplete in every build so far: with `scan_en` held at 1 by the case
-  analysis, OpenSTA drops the clock gates' rising arc, so the scan paths of the gated flops (4,306 of the
-  lane's 5,202, 8,082 of the top's 10,618) were neither repaired nor signed off. The constraints since
-  `4061e71` set the case on the scan flops alone. The lane's final database meets shift hold with them
-  (+4.6 ps at FF); r12's routed top misses it by 24.0 ps.
+  constrained, besides DRC, equivalence, gatesim (the bench's runs, `bist` and `tap` among them, on the
+  final netlist), macros, grid and power. Three classes stay open in `signoff/pending`: slack (-132.4 ps
+  setup at SS, -25.8 ps hold at SS), clocks (port-register skew 162.6 ps against 50 at SS, clock slew
+  218.7 ps against 60 at TT) and electrical (1,147 pins over the 320 ps slew limit at SS). On the same
+  database the top's own checks pass, each failing on its bad input: targets, the scan flush through all
+  43 chains and the capture simulation of each clock; flat timing gives the top's own figures, so the
+  lane boundary adds no miss. The top's figures in `runs/signoff.csv` are r13's.
+- Top of r14 (not signed off): -83.5 ps setup at SS, -9.6 ps hold at SS and -45.1 ps at FF on the
+  extracted routes, and 102 routing violations left on two nets that cross an inner lane. The timing
+  ECO now swaps the cells of failing paths to SLVT first, which needs no new routing: -83.5 to -4.8 ps
+  at SS with 976 cells.
+- Shift-mode timing was incomplete in every build up to r13: with `scan_en` held at 1 by the case
+  analysis, OpenSTA drops the clock gates' rising arc, so the scan paths of the gated flops were neither
+  repaired nor signed off. The constraints since `4061e71` set the case on the scan flops alone; the
+  lane of r14 is signed off with them.
 
 **RTL freeze.** The RTL was frozen at commit `45f34fa`. Three changes to the spine followed, each for a
 miss in the r11 or r12 reports (run r13): the output slice's skid select is registered, the staging pair
@@ -56,10 +57,10 @@ report, a review finding or a failing test.
 | incompressible throughput | at least 15.5 words a cycle | 15.515 | bench run `workload` (RTL) |
 | compressible throughput | 16.0 words a cycle | 16.000 | bench run `compressible` (RTL) |
 | latency, group's last input word to last output word | at most 34 cycles | 31 | bench runs `compressible`, `chunks` (RTL) |
-| lane setup and hold, four modes, SS and FF | 0 ps or more | +46.5 ps setup (SS), +3.7 ps hold (FF) | sign-off, r12 (clean clone) |
-| lane static IR drop | at most 0.6% (the lane's share of 3%) | 0.56% | sign-off, r12 (clean clone; estimate, typical-only SRAM views) |
-| lane DRC, LVS, routing | no violation | none | sign-off, r12 (clean clone) |
-| lane cells | planned 23,000 | 21,418 synthesis, 24,823 final | sign-off and own target check, r09 |
+| lane setup and hold, four modes, SS and FF | 0 ps or more | +65.1 ps setup (SS), +8.1 ps hold (FF) | sign-off, r14 |
+| lane static IR drop | at most 0.6% (the lane's share of 3%) | 0.52% | sign-off, r14 (estimate, typical-only SRAM views) |
+| lane DRC, LVS, routing | no violation | none | sign-off, r14 |
+| lane cells | planned 23,000 | 21,418 synthesis, 24,995 placed | sign-off, r14 |
 | lane outline and utilization | 1.5:1 at 46% | 97.0 x 145.5 um, 46.06% at the floorplan | r09 |
 | top setup, four modes, SS and FF | 0 ps or more | -132.4 ps at SS in `func` and `bist` (668 endpoints), +95.9 ps at TT | sign-off, r13 (detailed route, no ECO) |
 | top hold, four modes, SS and FF | 0 ps or more | -25.8 ps at SS, -21.8 ps at FF (`u_compactor.fill_column[3]` into the window's words) | sign-off, r13 (detailed route, no ECO) |
@@ -133,34 +134,32 @@ The top's route stage runs at 14 threads and takes up to 32 GB and over 2 h (r12
 
 ## Open items
 
-The top's sign-off of r13 fails on the following. Slack, clocks and electrical stand in `signoff/pending`
-with their figures and causes.
+The top is not signed off. Slack, clocks and electrical stand in `signoff/pending` with their figures
+and causes.
 
-- Slack and electrical (r13, detailed route without the ECO): -132.4 ps setup at SS, from the pack
-  register's plane count into the pack data, launched 103 ps after its capture through a leaf buffer on a
-  long wire; -25.8 ps hold at SS; 1,147 pins over the 320 ps slew limit. The timing ECO stage repaired
-  its estimate to +0.1 ps setup and +15.0 ps hold, but its detailed routing, which reroutes every net in
-  the row neighbourhood of a changed cell (5,839 nets), began with 40,099 violations and did not finish.
-  The next ECO reroutes only the nets whose pins changed or moved.
-- Clocks (r13): port-register skew 162.6 ps against 50 at SS on the compactor window's gated words, and
-  clock slew 218.7 ps against 60 at TT on the BIST's check registers. The project's own port-register
-  report counts 1,545 registers on the stream ports' paths where sign-off counts 1,636; the window's words
-  that set sign-off's figure are among the difference, so the report must be brought to sign-off's set
-  before it can steer the tree. The clock-tree stage moves the gates of the port registers it counts to
-  taps at the register mean since `9a7070a` (52.0 to 39.0 ps on r13's placement), not yet routed.
-- Shift-mode timing: see the state above. The constraints since `4061e71` time every gated flop's scan
-  path; no build has repaired hold with them. The lane is signed off on the earlier constraints, and its
-  final database meets shift hold with the new ones at +4.6 ps (a probe, not sign-off).
-- `levels` fails in r13's sign-off with "fac_lane: no run of its own has judged this GDS", also in a
-  second run made after the lane's `SIGNOFF PASS` in the same build folder, where the lane's build is
-  reached through a link; the cause is not traced.
-- The global routes of the top keep about 430 overflow markers after repair (r13: 437), one gcell row of
-  four M6 tracks along a band over an inner lane, where the outer lanes' buses, the root clock net and
-  the nets between the placement's long-wire buffers meet. The detailed router clears them (r12, r13).
-- Run time: the top's route stage takes 2 h 12 min at 14 threads and 30.7 GB, and its first detailed
-  routing iteration starts from about 29,000 violations, most of them on M2 in the spine. `make signoff`
-  from a clean checkout takes about the lane (1.3 h), the top (3 h and the ECO) and both sign-offs; it
-  has not run as one target.
+- Slack and electrical (r13 sign-off, detailed route without the ECO): -132.4 ps setup at SS, -25.8
+  ps hold at SS, 1,147 pins over the 320 ps slew limit. On r14's routes: -83.5 ps setup at SS, -45.1 ps
+  hold at FF. The ECO's flavor swaps take r14's setup to -4.8 ps without new routing, and its resizer then changed 895 cells (1,732 nets to reroute) for +0.6 ps setup and +15.0 ps hold on its estimate.
+- Routing (r14): 102 violations left after 30 iterations, on `clknet_3_0_0_clk_regs`, which reaches a
+  leaf buffer in the channel between `u_lane0` and `u_lane1`, and on `lane_data[378]` across `u_lane2`.
+  The M6 bands over the inner lanes had no track left (771 overflow markers after the repair on the global
+  routes, r13: 437). r13's placement routed clean; what filled the bands in r14 was not traced.
+- Clocks (r13 sign-off): port-register skew 162.6 ps against 50 at SS on the compactor window's gated
+  words, and clock slew 218.7 ps against 60 at TT on the BIST's check registers. The project's
+  port-register set now counts every port timed in `clk`, the scan ports included (1,643 registers on
+  r13's routes against sign-off's 1,636), and the clock-tree stage moves far leaf buffers to their
+  registers. On r14's tree the spread of that larger set was 75.2 ps at SS, and the port gates' moves
+  oscillated after three rounds.
+- Lane clocks at the top (r14): the lanes hang about 110 ps later than their target (40 to 58 ps ahead
+  of the register mean against 161 ps), because this tree's register mean was 62 ps lower than r13's and
+  the earliest tap, wired straight to a lane's buffer up to 300 um away, arrives too late. A repeated
+  clock path from the root to each lane, or a delay at the register tree's root, is needed.
+- `levels` failed in r13's full sign-off; a run of `levels` alone on the same databases, with the lane's
+  passing run in `build/signoff/fac_lane`, passes, and its pending row is removed.
+- The lane's route stage reports its setup after the repair with `scan_en` still free, which reads
+  -801.1 ps on r14's lane; the mode sessions after routing read +65.1 ps.
+- Run time: the top's route stage took 1 h 53 min at 14 threads and 30.0 GB in r14 (r13: 2 h 12 min),
+  the lane's 57 min at 4 threads. `make signoff` from a clean checkout has not run as one target.
 - The top's first r13 sign-off was stopped by the kernel's out-of-memory killer beside the ECO (30 GB):
   the route and the ECO need the machine to themselves.
 - The TDO flop is not on a chain (doc/test_protocol.rst).
