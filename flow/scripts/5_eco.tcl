@@ -73,6 +73,10 @@ proc cell_changed {inst} {
 # Setup by flavor first, since it reroutes nothing. Rerouting the resizer's 3,547 nets on r13 took
 # the detailed router as long as a full route (41,851 violations after its first iteration).
 source flow/scripts/eco_vt.tcl
+
+# The swaps leave the resizer's parasitics in a state that it refuses (EST-0104), so they are read
+# again. No net has changed yet, so every net gets its own extracted values back.
+annotate
 set handle [open $out/reports/eco_slack.txt a]
 foreach corner {slow fast} {
   puts $handle [format "func %s setup worst slack %.1f ps, hold worst slack %.1f ps (%d cells swapped to a faster flavor)" \
