@@ -284,3 +284,14 @@ from the clock tree and global routing on, so those columns are empty until then
      -
      -
      - :doc:`r14_eco_by_flavor`
+   * - r14
+     - top
+     - timing ECO (estimate; its routing stopped)
+     - +0.6
+     -
+     - +15.0 (FF)
+     -
+     -
+     -
+     -
+     - :doc:`r14_eco_by_flavor`

@@ -39,7 +39,7 @@ detailed routing and its ECO and was not signed off. Bench figures come from the
 - Top of r14 (not signed off): -83.5 ps setup at SS, -9.6 ps hold at SS and -45.1 ps at FF on the
   extracted routes, and 102 routing violations left on two nets that cross an inner lane. The timing
   ECO now swaps the cells of failing paths to SLVT first, which needs no new routing: -83.5 to -4.8 ps
-  at SS with 976 cells.
+  at SS with 976 cells. Its routing of the resizer's changes did not finish.
 - Shift-mode timing was incomplete in every build up to r13: with `scan_en` held at 1 by the case
   analysis, OpenSTA drops the clock gates' rising arc, so the scan paths of the gated flops were neither
   repaired nor signed off. The constraints since `4061e71` set the case on the scan flops alone; the
@@ -139,7 +139,10 @@ and causes.
 
 - Slack and electrical (r13 sign-off, detailed route without the ECO): -132.4 ps setup at SS, -25.8
   ps hold at SS, 1,147 pins over the 320 ps slew limit. On r14's routes: -83.5 ps setup at SS, -45.1 ps
-  hold at FF. The ECO's flavor swaps take r14's setup to -4.8 ps without new routing, and its resizer then changed 895 cells (1,732 nets to reroute) for +0.6 ps setup and +15.0 ps hold on its estimate.
+  hold at FF. The ECO's flavor swaps take r14's setup to -4.8 ps without new routing, and its resizer
+  then changed 895 cells (1,732 nets to reroute) for +0.6 ps setup and +15.0 ps hold on its estimate.
+  Rerouting them began with 15,330 violations after the first iteration, and the stage was stopped in
+  its second; the hold miss comes from the extracted clock tree's skew, which is the next cause.
 - Routing (r14): 102 violations left after 30 iterations, on `clknet_3_0_0_clk_regs`, which reaches a
   leaf buffer in the channel between `u_lane0` and `u_lane1`, and on `lane_data[378]` across `u_lane2`.
   The M6 bands over the inner lanes had no track left (771 overflow markers after the repair on the global
