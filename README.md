@@ -23,8 +23,9 @@ without the timing ECO. The top of r14, built at `0501e39` on the lane's earlier
 detailed routing and its ECO and was not signed off. Bench figures come from the RTL at `4061e71`.
 
 - Lane: `SIGNOFF PASS fac_lane`, 27 checks, on the shift-mode constraints that time every gated flop's
-  scan path (r14; `lock`, which had nothing to compare with in that folder, passes in CI): slack in all four modes at SS and FF (+65.1 ps setup at SS, +8.1 ps hold at FF), static drop,
-  DRC, LVS, equivalence, crossings, gatesim, coverage and mutants among them. The lane now repairs hold,
+  scan path (r14; `lock`, which had nothing to compare with in that folder, passes in CI): slack in all
+  four modes at SS and FF (+65.1 ps setup at SS, +8.1 ps hold at FF), static drop, DRC, LVS,
+  equivalence, crossings, gatesim, coverage and mutants among them. The lane now repairs hold,
   slew and load on its global routes, since a routing without that repair missed hold by 11.8 ps at FF
   (r14). Its abstract and its three timing views, one corner a session, are what the top is built on;
   r14's top still stood on the earlier routing.
