@@ -96,7 +96,7 @@ proc tree_taps {} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-      if {$inst in $::macro_buffers || $inst in $::delay_buffers} continue
+      if {$inst in $::macro_buffers || $inst in $::delay_buffers || $inst in $::trunk_buffers} continue
       set driver [$inst findITerm Y]
       if {[$driver getNet] eq "NULL"} continue
       lassign [$driver getAvgXY] found x y
@@ -125,7 +125,80 @@ proc nearest_tap {taps iterm target buffer_delay weight} {
   return $best
 }
 
+# A hardened block's clock comes down a repeated path of its own from the clock port: its lead is
+# its own insertion delay, more than the register tree's earliest taps allow (r14: the lanes hung
+# from taps at 205 to 223 ps at FF against a target near 105). The path runs along the core's top
+# edge to the spine's edge on the block's side and down that edge, which macros leave free, to the
+# block's pin height; a block beyond an inner one gets one more repeater there, and its own clock
+# buffer in the channel beside its pin takes the net across the inner block.
+proc place_near {inst x y} {
+  global block
+  set core [$block getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc trunk_buffer {name driver_net x y} {
+  global block trunk_buffers trunk_master
+  set buffer [odb::dbInst_create $block $trunk_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $net
+  place_near $buffer $x $y
+  lappend trunk_buffers $buffer
+  return $net
+}
+
 set dbu [$block getDbUnitsPerMicron]
+set trunk_master [[ord::get_db] findMaster $clock_root_buffer]
+set trunk_buffers {}
+set trunk_nets [dict create]
+set clock_bterm [$block findBTerm clk]
+set port_net [$clock_bterm getNet]
+set port_box [$clock_bterm getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set core [$block getCoreArea]
+set row_height [$trunk_master getHeight]
+set top_y [expr {[$core yMax] - 2 * $row_height}]
+set spine_west [$core xMin]
+set spine_east [$core xMax]
+# the SRAMs are blocks in their LEF too, so a hardened partition is a block of no macro master
+proc hardened {inst} {
+  return [expr {[$inst isBlock] && [[$inst getMaster] getName] ni $::macro_masters}]
+}
+foreach inst [$block getInsts] {
+  if {![hardened $inst]} continue
+  set box [$inst getBBox]
+  if {([$box xMin] + [$box xMax]) / 2 < $port_x} {
+    set spine_west [expr {max($spine_west, [$box xMax])}]
+  } else {
+    set spine_east [expr {min($spine_east, [$box xMin])}]
+  }
+}
+set trunk_width [$trunk_master getWidth]
+foreach iterm $macro_clocks {
+  set inst [$iterm getInst]
+  if {![hardened $inst]} continue
+  set box [$inst getBBox]
+  set west [expr {([$box xMin] + [$box xMax]) / 2 < $port_x}]
+  set edge_x [expr {$west ? $spine_west + $dbu : $spine_east - $dbu - $trunk_width}]
+  set inner [expr {$west ? [$box xMax] == $spine_west : [$box xMin] == $spine_east}]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set name [$inst getName]
+  set net [trunk_buffer ${name}_trunk_port $port_net [expr {$port_x - $trunk_width / 2}] $top_y]
+  set net [trunk_buffer ${name}_trunk_corner $net $edge_x $top_y]
+  if {!$inner} {
+    set net [trunk_buffer ${name}_trunk_edge $net $edge_x $pin_y]
+  }
+  dict set trunk_nets $iterm $net
+}
+puts [format "block clocks: %d repeaters from the clock port, spine from %.1f to %.1f um" \
+  [llength $trunk_buffers] [expr {$spine_west / double($dbu)}] [expr {$spine_east / double($dbu)}]]
+
 set register_arrival [mean_clock_arrival clk fast]
 set macro_buffers {}
 set delay_buffers {}
@@ -141,7 +214,11 @@ proc place_macro_buffer {buffer iterm} {
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 foreach iterm $macro_clocks lead $macro_leads weight $macro_weights {
   set target [expr {$register_arrival - $lead}]
-  set tap [nearest_tap $taps $iterm $target 15.0 $weight]
+  if {[dict exists $trunk_nets $iterm]} {
+    set tap [list [dict get $trunk_nets $iterm]]
+  } else {
+    set tap [nearest_tap $taps $iterm $target 15.0 $weight]
+  }
   set name [[$iterm getInst] getName]
   regsub -all {\.} $name _ label
   set buffer [odb::dbInst_create $block $buffer_master ${label}_clock_buffer]
@@ -158,6 +235,7 @@ estimate_parasitics -placement
 # second pass with each buffer's measured delay
 set taps [tree_taps]
 foreach iterm $macro_clocks buffer $macro_buffers lead $macro_leads weight $macro_weights {
+  if {[dict exists $trunk_nets $iterm]} continue
   set target [expr {$register_arrival - $lead}]
   set input [$buffer findITerm A]
   set delay [expr {[fast_arrival $iterm] - [fast_arrival [net_driver [$input getNet]]]}]
@@ -183,7 +261,10 @@ for {set round 1} {$round <= 8} {incr round} {
     set error [expr {[fast_arrival $iterm] - $register_arrival + $lead}]
     if {abs($error) <= 4.0} continue
     set input [$buffer findITerm A]
-    if {$error > 0} {
+    if {$error > 0 && [dict exists $trunk_nets $iterm]} {
+      # nothing reaches a block earlier than its own path from the port
+      continue
+    } elseif {$error > 0} {
       set wanted [expr {[fast_arrival [net_driver [$input getNet]]] - $error}]
       set best ""
       set best_cost 1e9

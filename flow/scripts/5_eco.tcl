@@ -85,20 +85,22 @@ foreach corner {slow fast} {
 close $handle
 
 # Resizer for the rest, setup last to see the hold buffers. Pin swaps would change a net's pins
-# without moving a cell, so they are left out.
-if {![info exists route_repair_design_args]} {
-  set route_repair_design_args {}
-}
-repair_design {*}$route_repair_design_args
+# without moving a cell, so they are left out. The margins of the earlier stages stood for the
+# difference between estimated and extracted wires; here the wires are extracted, and every change
+# costs detailed routing (r14: 1,732 nets left 15,330 violations after the first iteration). Slew
+# and load are repaired to the limits themselves, and hold with a margin of 5 ps for the changed nets'
+# placement estimate.
+set eco_hold_margin 5
+repair_design
 repair_timing -setup -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 if {[info exists hold_modes]} {
   foreach mode $hold_modes {
     read_constraints $mode
     foreach port [get_ports -quiet {rst_n cfg_rst_n}] {
       catch {unset_path_exceptions -hold -from $port}
     }
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
   }
   read_constraints func
 }

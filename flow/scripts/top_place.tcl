@@ -12,6 +12,43 @@ set block [ord::get_db_block]
 # global placement
 global_placement -density 0.6 -timing_driven -routability_driven
 
+# Registers stay out of the channels and off the inner lanes. r14's placement left five spine
+# registers in the channel beside u_lane0's pins, whose clock then crossed u_lane1 through its M6
+# bands: the leaf net arrived 85 ps after the spine's registers at FF, failed hold by 45.1 ps on the
+# routes and left 74 of the 102 routing violations. Each register found there after global placement
+# or after legalization goes to the spine's edge at its own height; its data wire crosses the inner
+# lane either way.
+proc registers_to_spine {} {
+  global block
+  set moved 0
+  foreach pair {{u_lane0 u_lane1 west} {u_lane3 u_lane2 east}} {
+    lassign $pair outer inner side
+    set outer_box [[$block findInst $outer] getBBox]
+    set inner_box [[$block findInst $inner] getBBox]
+    if {$side eq "west"} {
+      set low [$outer_box xMax]
+      set high [$inner_box xMax]
+    } else {
+      set low [$inner_box xMin]
+      set high [$outer_box xMin]
+    }
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master findMTerm CLK] eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      if {$x + [$master getWidth] <= $low || $x >= $high} continue
+      if {$side eq "west"} {
+        $inst setLocation $high $y
+      } else {
+        $inst setLocation [expr {$low - [$master getWidth]}] $y
+      }
+      incr moved
+    }
+  }
+  return $moved
+}
+puts "place: [registers_to_spine] registers moved from the channels and inner lanes to the spine's edge"
+
 # The scan ports of the outer lanes stand over the channels, which the soft blockage keeps the
 # global placer out of, so their port buffers are put in the channel beside their port. Otherwise
 # each would sit in the spine and its net to the port would run along the die's edge over a lane.
@@ -72,6 +109,13 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 read_constraints func
 detailed_placement -max_displacement $max_displacement
+
+# none may have come back with repair and legalization
+set moved [registers_to_spine]
+if {$moved} {
+  puts "place: $moved registers moved from the channels again"
+  detailed_placement -max_displacement $max_displacement
+}
 
 # setup repair on the legal placement
 estimate_parasitics -placement
