@@ -84,33 +84,65 @@ foreach corner {slow fast} {
 }
 close $handle
 
-# Resizer for the rest, setup last to see the hold buffers. Pin swaps would change a net's pins
-# without moving a cell, so they are left out. The margins of the earlier stages stood for the
-# difference between estimated and extracted wires; here the wires are extracted, and every change
-# costs detailed routing (r14: 1,732 nets left 15,330 violations after the first iteration). Slew
-# and load are repaired to the limits themselves, and hold with a margin of 5 ps for the changed nets'
-# placement estimate.
-set eco_hold_margin 5
-repair_design
-repair_timing -setup -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin $eco_hold_margin
-if {[info exists hold_modes]} {
-  foreach mode $hold_modes {
+source flow/scripts/eco_vt_hold.tcl
+set handle [open $out/reports/eco_slack.txt a]
+foreach corner {slow fast} {
+  puts $handle [format "func %s setup worst slack %.1f ps, hold worst slack %.1f ps (%d cells swapped to RVT for hold)" \
+    $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] $eco_vt_hold_swaps]
+}
+puts $handle [format "hold worst slack %.1f ps at FF over %s" $eco_hold_after [join $eco_hold_modes /]]
+close $handle
+
+# The resizer's changes need detailed routing, which took longer than a build can give it: r14's
+# 1,732 rerouted nets left 15,330 violations after the first of the router's iterations (21 min), and
+# r13's 3,547 as many as a full route. After the flavor swaps the ECO therefore adds only hold
+# buffers, on the few endpoints left (r14: 9 over the hold modes at FF). With eco_resize set to 1 the
+# resizer repairs slew, load and setup as well.
+set eco_resize 0
+if {!$eco_resize} {
+  foreach mode $eco_hold_modes {
     read_constraints $mode
     foreach port [get_ports -quiet {rst_n cfg_rst_n}] {
       catch {unset_path_exceptions -hold -from $port}
     }
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin 5
   }
   read_constraints func
+  set handle [open $out/reports/eco_slack.txt a]
+  foreach corner {slow fast} {
+    puts $handle [format "func %s setup worst slack %.1f ps, hold worst slack %.1f ps (hold buffers, placement estimate for their nets)" \
+      $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  close $handle
+} else {
+  # Resizer for the rest, setup last to see the hold buffers. Pin swaps would change a net's pins
+  # without moving a cell, so they are left out. The margins of the earlier stages stood for the
+  # difference between estimated and extracted wires; here the wires are extracted, and every change
+  # costs detailed routing (r14: 1,732 nets left 15,330 violations after the first iteration). Slew
+  # and load are repaired to the limits themselves, and hold with a margin of 5 ps for the changed nets'
+  # placement estimate.
+  set eco_hold_margin 5
+  repair_design
+  repair_timing -setup -repair_tns 100 -skip_pin_swap
+  repair_timing -hold -hold_margin $eco_hold_margin
+  if {[info exists hold_modes]} {
+    foreach mode $hold_modes {
+      read_constraints $mode
+      foreach port [get_ports -quiet {rst_n cfg_rst_n}] {
+        catch {unset_path_exceptions -hold -from $port}
+      }
+      repair_timing -hold -hold_margin $eco_hold_margin
+    }
+    read_constraints func
+  }
+  repair_timing -setup -repair_tns 100 -skip_pin_swap
+  set handle [open $out/reports/eco_slack.txt a]
+  foreach corner {slow fast} {
+    puts $handle [format "func %s setup worst slack %.1f ps, hold worst slack %.1f ps (repaired, placement estimate for changed nets)" \
+      $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  close $handle
 }
-repair_timing -setup -repair_tns 100 -skip_pin_swap
-set handle [open $out/reports/eco_slack.txt a]
-foreach corner {slow fast} {
-  puts $handle [format "func %s setup worst slack %.1f ps, hold worst slack %.1f ps (repaired, placement estimate for changed nets)" \
-    $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
-}
-close $handle
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -169,44 +201,48 @@ set handle [open $out/reports/eco_slack.txt a]
 puts $handle "cells changed $changed, nets rerouted [dict size $nets], $repinned of them only for a changed pin list"
 close $handle
 
-# A full global route gives the unrouted nets their guides, since with overflow left the incremental
-# one did not end (r11). The detailed router then routes only the nets without wires.
-global_route -congestion_report_file $out/reports/congestion_eco.rpt {*}$global_route_args
+# With no net changed the routing stands as it was.
+set violations -1
+if {[dict size $nets]} {
+  # A full global route gives the unrouted nets their guides, since with overflow left the incremental
+  # one did not end (r11). The detailed router then routes only the nets without wires.
+  global_route -congestion_report_file $out/reports/congestion_eco.rpt {*}$global_route_args
 
-# The router can stop on a pin without an access point (DRT-1231), even on a cell that the ECO did
-# not touch (r11, r13 trials). That cell's nets then lose their wires and routing starts again, at
-# most four times. Cells are looked up by the escaped name that the database keeps.
-if {![info exists detailed_route_args]} {
-  set detailed_route_args {}
-}
-pin_access
-# The router's messages are teed into a string, since the caught error holds only the message's id.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 {*}$detailed_route_args} message]
-  set said [utl::teeStringEnd]
-  if {!$failed} {
-    break
+  # The router can stop on a pin without an access point (DRT-1231), even on a cell that the ECO did
+  # not touch (r11, r13 trials). That cell's nets then lose their wires and routing starts again, at
+  # most four times. Cells are looked up by the escaped name that the database keeps.
+  if {![info exists detailed_route_args]} {
+    set detailed_route_args {}
   }
-  set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $said]
-  if {$attempt >= 4 || ![llength $pins]} {
-    error "eco: detailed route stopped: $message"
-  }
-  set nets [dict create]
-  foreach {-> inst_name pin_name} $pins {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
+  pin_access
+  # The router's messages are teed into a string, since the caught error holds only the message's id.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 {*}$detailed_route_args} message]
+    set said [utl::teeStringEnd]
+    if {!$failed} {
+      break
     }
-    if {$inst eq "NULL"} {
-      error "eco: detailed route stopped on $inst_name, which is not in the database: $message"
+    set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $said]
+    if {$attempt >= 4 || ![llength $pins]} {
+      error "eco: detailed route stopped: $message"
     }
-    puts "eco: $inst_name/$pin_name has no access point, its cell's nets are rerouted"
-    take_nets $inst
+    set nets [dict create]
+    foreach {-> inst_name pin_name} $pins {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: detailed route stopped on $inst_name, which is not in the database: $message"
+      }
+      puts "eco: $inst_name/$pin_name has no access point, its cell's nets are rerouted"
+      take_nets $inst
+    }
+    strip_wires
   }
-  strip_wires
+  set violations [drt::detailed_route_num_drvs]
 }
-set violations [drt::detailed_route_num_drvs]
 global_connect
 write_db $out/5_eco.odb
 
@@ -222,6 +258,10 @@ foreach corner {slow fast} {
   puts $handle [format "func %s setup worst slack %.1f ps, hold worst slack %.1f ps (extracted, after)" $corner \
     [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
 }
-puts $handle "detailed route violations $violations"
+if {$violations >= 0} {
+  puts $handle "detailed route violations $violations"
+} else {
+  puts $handle "detailed route not run, no net changed"
+}
 close $handle
 puts [exec cat $out/reports/eco_slack.txt]
