@@ -439,19 +439,23 @@ three classes open, and the routing of r14 a fourth. They stand in ``signoff/pen
    * - slack
      - setup at SS inside the compactor's pack stage, hold at SS and FF into the window's words (r13),
        hold at FF on scan inputs (r14)
-     - the timing ECO swaps failing paths to SLVT first (r14: -83.5 to -4.8 ps at SS without new
-       routing); its resizer changes have not been routed on a full build
+     - r15's routes: -191.5 ps setup at SS, -15.8 ps hold at FF; the timing ECO's flavor swaps took them
+       to -31.6 ps and -4.5 ps on its own figures without new routing; the routing of its 6 hold buffers
+       did not end within the run
    * - clocks
      - port-register skew on the window's gated words, clock slew on the leaves of the BIST's gated
        clocks (r13)
-     - far leaf buffers move to their registers and the port-register set matches sign-off's since r14;
-       r14's tree still spread the port registers over 75.2 ps at SS and hung the lanes about 110 ps late
+     - each lane hangs on a repeated clock path of its own from the port since r15 and sits within
+       3.3 ps of its lead; the port registers lie within 47.7 ps of the mean at SS on r15's clock-tree
+       estimate, not yet measured on routes by sign-off
    * - electrical
      - slew after detailed routing
-     - the repair on the global routes keeps 20% in hand since r14; the rest is the ECO's
+     - the repair on the global routes keeps 20% in hand since r14; the ECO no longer repairs slew,
+       since its routing took longer than a build allows
    * - routing
-     - two nets across inner lanes left with shorts to the lanes' M6 straps (r14)
-     - the M6 bands over the inner lanes were full; r13's placement routed clean
+     - nets across inner lanes with shorts to the lanes' M6 straps (r11, r14, r15)
+     - r15 ended with 4 violations, among them ``lane_bist_done[0]`` over ``u_lane1``; the output band
+       over each inner lane is full on the global routes
 
 Routing, LVS, static IR drop (1.54% against 1.8%), crossings and constrained passed in r13. The lane is
 signed off with shift-mode hold on its gated flops' scan paths timed (r14); the top has not been.

@@ -295,3 +295,36 @@ from the clock tree and global routing on, so those columns are empty until then
      -
      -
      - :doc:`r14_eco_by_flavor`
+   * - r15
+     - top
+     - clock tree
+     - -7.3
+     -
+     - +1.0 (FF)
+     -
+     -
+     - 52,874 (placed)
+     - 9,111
+     - :doc:`r15_lane_clock_trunk`
+   * - r15
+     - top
+     - detailed route
+     - -191.5
+     -
+     - -13.9 (SS), -15.8 (FF)
+     - 443 markers
+     - 4
+     -
+     -
+     - :doc:`r15_lane_clock_trunk`
+   * - r15
+     - top
+     - timing ECO (estimate; its routing stopped)
+     - -31.6
+     -
+     - +5.5 (FF)
+     -
+     -
+     -
+     -
+     - :doc:`r15_lane_clock_trunk`

@@ -7,7 +7,7 @@ AXI4-Stream output. The top `urtica_fac` holds four copies of the hardened lane 
 a central spine with the distributor, the output compactor, a 512-beat staging FIFO, a length table, the
 register port, memory BIST and an IEEE 1149.1 TAP. There are 21 SRAM macros.
 
-![routed top with its four lanes (r13)](runs/pictures/top_r13_route.png)
+![routed top with its four lanes (r15)](runs/pictures/top_r15_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst)
@@ -19,16 +19,17 @@ and the scan test protocol in [doc/test_protocol.rst](doc/test_protocol.rst). Ru
 The lane partition is signed off; the top is not. Lane figures come from run r14, a build of the
 lane's inputs as they stand since commit `33eb57f`, made and signed off in a build folder of its own.
 The top's sign-off figures come from run r13, built at `f402f18` and signed off on its detailed route
-without the timing ECO. The top of r14, built at `0501e39` on the lane's earlier routing, reached
-detailed routing and its ECO and was not signed off. Bench figures come from the RTL at `4061e71`.
+without the timing ECO. The tops of r14 (built at `0501e39` on the lane's earlier routing) and r15
+(built at `9439121` on the signed-off lane, ECO at `18f8d21`) reached detailed routing and their ECO and
+were not signed off. Bench figures come from the RTL at `4061e71`.
 
 - Lane: `SIGNOFF PASS fac_lane`, 27 checks, on the shift-mode constraints that time every gated flop's
   scan path (r14; `lock`, which had nothing to compare with in that folder, passes in CI): slack in all
   four modes at SS and FF (+65.1 ps setup at SS, +8.1 ps hold at FF), static drop, DRC, LVS,
   equivalence, crossings, gatesim, coverage and mutants among them. The lane now repairs hold,
   slew and load on its global routes, since a routing without that repair missed hold by 11.8 ps at FF
-  (r14). Its abstract and its three timing views, one corner a session, are what the top is built on;
-  r14's top still stood on the earlier routing.
+  (r14). Its abstract and its three timing views, one corner a session, are what the top is built on
+  since r15.
 - Top: the sign-off of r13 (`SIGNOFF FAIL urtica_fac`) passes routing, LVS, static IR drop, crossings and
   constrained, besides DRC, equivalence, gatesim (the bench's runs, `bist` and `tap` among them, on the
   final netlist), macros, grid and power. Three classes stay open in `signoff/pending`: slack (-132.4 ps
@@ -37,10 +38,14 @@ detailed routing and its ECO and was not signed off. Bench figures come from the
   database the top's own checks pass, each failing on its bad input: targets, the scan flush through all
   43 chains and the capture simulation of each clock; flat timing gives the top's own figures, so the
   lane boundary adds no miss. The top's figures in `runs/signoff.csv` are r13's.
-- Top of r14 (not signed off): -83.5 ps setup at SS, -9.6 ps hold at SS and -45.1 ps at FF on the
-  extracted routes, and 102 routing violations left on two nets that cross an inner lane. The timing
-  ECO now swaps the cells of failing paths to SLVT first, which needs no new routing: -83.5 to -4.8 ps
-  at SS with 976 cells. Its routing of the resizer's changes did not finish.
+- Top of r15 (built at `9439121`, ECO at `18f8d21`, on the signed-off lane): each lane now hangs on a
+  repeated clock path of its own from the port and sits within 3.3 ps of its 161 ps lead (r14: about
+  110 ps late), and the port registers lie within 47.7 ps of the register mean at SS on the clock-tree
+  stage's estimate. Routing ended with 4 violations after 30 iterations (3 h 4 min for the stage), at
+  -191.5 ps setup at SS and -15.8 ps hold at FF on the extracted routes. The ECO's flavor swaps took
+  setup to -31.6 ps (4,021 cells to SLVT) and hold to -4.5 ps (16 cells to RVT) on its own figures; the
+  routing of its 6 hold buffers had not ended when it was stopped, so r15 has no final database,
+  sign-off or own check ([runs/r15_lane_clock_trunk.rst](runs/r15_lane_clock_trunk.rst)).
 - Shift-mode timing was incomplete in every build up to r13: with `scan_en` held at 1 by the case
   analysis, OpenSTA drops the clock gates' rising arc, so the scan paths of the gated flops were neither
   repaired nor signed off. The constraints since `4061e71` set the case on the scan flops alone; the
@@ -139,31 +144,33 @@ The top is not signed off. Slack, clocks and electrical stand in `signoff/pendin
 and causes.
 
 - Slack and electrical (r13 sign-off, detailed route without the ECO): -132.4 ps setup at SS, -25.8
-  ps hold at SS, 1,147 pins over the 320 ps slew limit. On r14's routes: -83.5 ps setup at SS, -45.1 ps
-  hold at FF. The ECO's flavor swaps take r14's setup to -4.8 ps without new routing, and its resizer
-  then changed 895 cells (1,732 nets to reroute) for +0.6 ps setup and +15.0 ps hold on its estimate.
-  Rerouting them began with 15,330 violations after the first iteration, and the stage was stopped in
-  its second; the hold miss comes from the extracted clock tree's skew, which is the next cause.
-- Routing (r14): 102 violations left after 30 iterations, on `clknet_3_0_0_clk_regs`, which reaches a
-  leaf buffer in the channel between `u_lane0` and `u_lane1`, and on `lane_data[378]` across `u_lane2`.
-  The M6 bands over the inner lanes had no track left (771 overflow markers after the repair on the global
-  routes, r13: 437). r13's placement routed clean; what filled the bands in r14 was not traced.
+  ps hold at SS, 1,147 pins over the 320 ps slew limit. On r15's routes: -191.5 ps setup at SS (inside
+  the compactor's pack stage, launched 78 ps after its capture register's clock), -15.8 ps hold at FF.
+  The ECO's flavor swaps take them to -31.6 ps and -4.5 ps without new routing; the ECO then adds hold
+  buffers alone (6 in r15), and no longer repairs slew or setup with the resizer, whose routing took
+  longer than a build allows (r14: 15,330 violations after the first iteration for 1,732 nets).
+- ECO routing: in r13's trial, r14 and r15 the detailed router stopped on a scan enable pin (DRT-1231),
+  in r13's trial and r15 of a cell whose footprint the ECO had not changed (in r14 this was not checked). With that cell's nets rerouted too, r15's routing
+  of 54 nets left 750 violations after its first iteration and had not ended when it was stopped, so r15
+  has no final database.
+- Routing (r15): 4 violations left after 30 iterations, `lane_bist_done[0]` against a VSS strap on M6
+  over `u_lane1` (the same net shorted there in r11) and three M3 markers against the supply rails in the
+  spine. The output band over each inner lane is full on the global routes (443 markers, 170 of them
+  `lane_bist_done[0]` through zero-capacity rows).
 - Clocks (r13 sign-off): port-register skew 162.6 ps against 50 at SS on the compactor window's gated
   words, and clock slew 218.7 ps against 60 at TT on the BIST's check registers. The project's
-  port-register set now counts every port timed in `clk`, the scan ports included (1,643 registers on
-  r13's routes against sign-off's 1,636), and the clock-tree stage moves far leaf buffers to their
-  registers. On r14's tree the spread of that larger set was 75.2 ps at SS, and the port gates' moves
-  oscillated after three rounds.
-- Lane clocks at the top (r14): the lanes hang about 110 ps later than their target (40 to 58 ps ahead
-  of the register mean against 161 ps), because this tree's register mean was 62 ps lower than r13's and
-  the earliest tap, wired straight to a lane's buffer up to 300 um away, arrives too late. A repeated
-  clock path from the root to each lane, or a delay at the register tree's root, is needed.
+  port-register set counts every port timed in `clk` (1,636 on r15), the clock-tree stage moves far leaf
+  buffers to their registers, and since r15 each lane hangs on a repeated clock path of its own from the
+  port (within 3.3 ps of its lead, r14: about 110 ps late). On r15's clock-tree estimate the port
+  registers lie within 47.7 ps of the mean at SS; sign-off has not measured them on r15's routes.
 - `levels` failed in r13's full sign-off; a run of `levels` alone on the same databases, with the lane's
   passing run in `build/signoff/fac_lane`, passes, and its pending row is removed.
 - The lane's route stage reports its setup after the repair with `scan_en` still free, which reads
   -801.1 ps on r14's lane; the mode sessions after routing read +65.1 ps.
-- Run time: the top's route stage took 1 h 53 min at 14 threads and 30.0 GB in r14 (r13: 2 h 12 min),
-  the lane's 57 min at 4 threads. `make signoff` from a clean checkout has not run as one target.
+- Run time: the top's route stage took 3 h 4 min at 14 threads and 31.5 GB in r15 (r14: 1 h 53 min), its
+  first detailed-route iteration leaving 33,703 violations (r14: 23,464); the lane's takes 57 min at 4
+  threads. `make signoff` from a clean checkout has not run as one target, and at these times it does not
+  fit in one session with room to land.
 - The top's first r13 sign-off was stopped by the kernel's out-of-memory killer beside the ECO (30 GB):
   the route and the ECO need the machine to themselves.
 - The TDO flop is not on a chain (doc/test_protocol.rst).
