@@ -23,10 +23,28 @@ module fac_pack
   localparam int SLOT_WORDS = LANE_WORDS + 1;
   localparam int PACK_WORDS = LANES * SLOT_WORDS;
 
+  // word counts of the lanes, summed ahead of the capture stage
+  // The sums select the shifts of all 640 packed bits. Computed from the capture registers, their
+  // adders sat in front of the select buffer trees on the worst path of the pack stage (r13, r15); the
+  // lanes' outputs are registers, so the adders go ahead of the capture stage, which holds the sums.
+  logic [2:0]                  lane_count [LANES];
+  logic [3:0]                  lane_pair_low_count;
+  logic [4:0]                  lane_total_count;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_count[k] = {2'b00, lane_bitmap_valid[k]} + lane_plane_count[3*k +: 3];
+    end
+    lane_pair_low_count = {1'b0, lane_count[0]} + {1'b0, lane_count[1]};
+    lane_total_count = {1'b0, lane_pair_low_count} + {2'b00, lane_count[2]} + {2'b00, lane_count[3]};
+  end
+
   // capture stage
   logic [LANES-1:0]                bitmap_valid_q;
   logic [LANES*32-1:0]             bitmap_q;
-  logic [LANES*3-1:0]              plane_count_q;
+  logic [2:0]                      count [LANES];
+  logic [3:0]                      pair_low_count;
+  logic [4:0]                      total_count;
   logic [LANES*LANE_WORDS*32-1:0]  plane_q;
   logic [LANES-1:0]                last_q;
   logic [LANES-1:0]                seen_q;
@@ -34,11 +52,15 @@ module fac_pack
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bitmap_valid_q <= '0;
-      plane_count_q <= '0;
+      count <= '{default: '0};
+      pair_low_count <= '0;
+      total_count <= '0;
       last_q <= '0;
     end else begin
       bitmap_valid_q <= lane_bitmap_valid;
-      plane_count_q <= lane_plane_count;
+      count <= lane_count;
+      pair_low_count <= lane_pair_low_count;
+      total_count <= lane_total_count;
       last_q <= lane_last;
     end
   end
@@ -49,12 +71,10 @@ module fac_pack
   end
 
   // each lane's slots, bitmap first
-  logic [2:0]                  count [LANES];
   logic [SLOT_WORDS*32-1:0]    slots [LANES];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      count[k] = {2'b00, bitmap_valid_q[k]} + plane_count_q[3*k +: 3];
       if (bitmap_valid_q[k]) begin
         slots[k] = {plane_q[LANE_WORDS*32*k +: LANE_WORDS*32], bitmap_q[32*k +: 32]};
       end else begin
@@ -66,8 +86,6 @@ module fac_pack
   // prefix sum in two levels, lane pairs first
   // Words past a lane's count are left as they come, since the next lane's words or the window's
   // write enables cover them.
-  logic [3:0]                  pair_low_count;
-  logic [4:0]                  total_count;
   logic [2*SLOT_WORDS*32-1:0]  pair_low;
   logic [2*SLOT_WORDS*32-1:0]  pair_high;
   logic [PACK_WORDS*32-1:0]    packed_words;
@@ -76,8 +94,6 @@ module fac_pack
     logic [2*SLOT_WORDS*32-1:0] low_shifted;
     logic [2*SLOT_WORDS*32-1:0] high_shifted;
     logic [PACK_WORDS*32-1:0]   pair_shifted;
-    pair_low_count = {1'b0, count[0]} + {1'b0, count[1]};
-    total_count = {1'b0, pair_low_count} + {2'b00, count[2]} + {2'b00, count[3]};
     low_shifted = {{SLOT_WORDS*32{1'b0}}, slots[1]} << {count[0], 5'd0};
     high_shifted = {{SLOT_WORDS*32{1'b0}}, slots[3]} << {count[2], 5'd0};
     for (int i = 0; i < 2 * SLOT_WORDS; i++) begin
