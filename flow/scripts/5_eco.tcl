@@ -209,8 +209,10 @@ if {[dict size $nets]} {
   global_route -congestion_report_file $out/reports/congestion_eco.rpt {*}$global_route_args
 
   # The router can stop on a pin without an access point (DRT-1231), even on a cell that the ECO did
-  # not touch (r11, r13 trials). That cell's nets then lose their wires and routing starts again, at
-  # most four times. Cells are looked up by the escaped name that the database keeps.
+  # not touch (r11, r13, r14, r15). That pin's net then loses its wires and routing starts again, at
+  # most four times. Only the pin's own net is stripped: r15's retry stripped all of the cell's nets,
+  # its clock and scan enable among them, and left 715 violations after the first iteration. Cells
+  # are looked up by the escaped name that the database keeps.
   if {![info exists detailed_route_args]} {
     set detailed_route_args {}
   }
@@ -236,8 +238,13 @@ if {[dict size $nets]} {
       if {$inst eq "NULL"} {
         error "eco: detailed route stopped on $inst_name, which is not in the database: $message"
       }
-      puts "eco: $inst_name/$pin_name has no access point, its cell's nets are rerouted"
-      take_nets $inst
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: detailed route stopped on $inst_name/$pin_name, which has no net in the database: $message"
+      }
+      set net [$iterm getNet]
+      puts "eco: $inst_name/$pin_name has no access point, its net [$net getName] ([llength [$net getITerms]] pins) is rerouted"
+      dict set nets [$net getName] $net
     }
     strip_wires
   }
