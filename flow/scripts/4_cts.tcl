@@ -247,6 +247,39 @@ foreach iterm $macro_clocks buffer $macro_buffers lead $macro_leads weight $macr
   }
 }
 
+# No block on a trunk comes earlier than its trunk allows. Where one is late for its lead, the rest of
+# the tree comes later instead, by repeaters between the clock port and its loads other than the trunks
+# (r16: with the register mean at 283.7 ps at FF, against r15's 321.2, u_lane0 came 32 ps late on its
+# trunk and u_lane3 24 ps). The early blocks are then padded below.
+set port_delays {}
+if {[dict size $trunk_nets]} {
+  for {set round 1} {$round <= 6} {incr round} {
+    estimate_parasitics -placement
+    set register_arrival [mean_clock_arrival clk fast]
+    set late 0.0
+    foreach iterm $macro_clocks lead $macro_leads {
+      if {[dict exists $trunk_nets $iterm]} {
+        set late [expr {max($late, [fast_arrival $iterm] - $register_arrival + $lead)}]
+      }
+    }
+    if {$late <= 4.0} break
+    set delay [odb::dbInst_create $block $trunk_master port_delay_buffer_$round]
+    set net [odb::dbNet_create $block port_delay_buffer_${round}_net]
+    $net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm getInst] ni $trunk_buffers} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    [$delay findITerm A] connect $port_net
+    [$delay findITerm Y] connect $net
+    place_near $delay [expr {$port_x - $trunk_width / 2}] [expr {$top_y - ($round + 1) * $row_height}]
+    lappend port_delays $delay
+    puts [format "block clocks: a block %.1f ps late on its trunk, repeater %d between the port and the tree" $late $round]
+  }
+}
+
 # Each block is then brought within 4 ps of its target on the measured tree, by an earlier tap when
 # late and by a delay buffer in front of its pin when early.
 set delay_master [[ord::get_db] findMaster $macro_clock_buffer]
