@@ -49,7 +49,13 @@ $(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE)/6_final.def &: $(LANE)/stamps/f
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(LANE)/6_final.gds: $(LANE)/6_final.def flow/scripts/stream.py
+# GDS by content: a checkout's new file dates alone must not stream it again, since a new GDS is one
+# that the level's sign-off has not judged (r15: a worktree's stream.py streamed the lane again and the
+# top's check 'levels' failed on it)
+$(LANE)/stamps/stream: $(LANE)/6_final.def flow/scripts/stream.py FORCE
+	$(stamp)
+
+$(LANE)/6_final.gds: $(LANE)/stamps/stream
 	STREAM_TOP=fac_lane STREAM_DEF=$(LANE)/6_final.def STREAM_OUT=$@ STREAM_EMPTY_OK='^fakeram' \
 	  STREAM_LEFS="$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef" STREAM_CELL_GDS="$(KIT_GDS)" \
 	  $(PYTHON) flow/scripts/stream.py > $(LANE)/logs/6_stream.log 2>&1 || (tail -n 20 $(LANE)/logs/6_stream.log; false)

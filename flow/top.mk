@@ -135,7 +135,10 @@ $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/6_final.def &: $(TOP)/stamps/final
 	  || (tail -n 20 $(TOP)/logs/6_final.log; false)
 	cat $(TOP)/reports/final.txt
 
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/6_final.gds flow/scripts/stream.py
+$(TOP)/stamps/stream: $(TOP)/6_final.def $(LANE)/6_final.gds flow/scripts/stream.py FORCE
+	$(stamp)
+
+$(TOP)/6_final.gds: $(TOP)/stamps/stream
 	STREAM_TOP=urtica_fac STREAM_DEF=$(TOP)/6_final.def STREAM_OUT=$@ STREAM_EMPTY_OK='^fakeram' \
 	  STREAM_LEFS="$(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(LANE_VIEWS)/fac_lane.lef" \
 	  STREAM_CELL_GDS="$(KIT_GDS)" STREAM_BLOCK_GDS=$(LANE)/6_final.gds \
