@@ -161,7 +161,9 @@ Compactor and window
 
 The lanes' slots are captured in spine flops, packed by a prefix sum of the lane counts into one vector of
 up to 20 words (lane 0 first, each lane's bitmap ahead of its planes) and written through a 16-word
-crossbar into the output window, a word queue of 96 words. At most one beat leaves the window a cycle:
+crossbar into the output window, a word queue of 96 words. The counts and their prefix sums are added
+from the lanes' output registers and captured with the slots, so that the shifts of the 640 packed bits
+are selected from flops. At most one beat leaves the window a cycle:
 
 * at once, with ``m_axis_tlast``, when it holds a chunk's last word,
 * as a full beat when 16 words wait,
