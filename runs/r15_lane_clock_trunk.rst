@@ -117,8 +117,114 @@ enable pin of a cell whose footprint the ECO had not changed, as in r13's trial 
 scan enable pin too). The second attempt,
 with that cell's nets rerouted, which include its scan enable and clock nets, left 750 violations after
 its first iteration (r14: 15,330 for 1,732 nets), and its second iteration had not reported after a
-further 15 minutes when the run was stopped so that this run could be recorded. No final database,
-sign-off or own check was made of r15's top.
+further 15 minutes when the run was stopped so that this run could be recorded. The ECO was run again
+to its end later, with the final stage, the own checks and the layout checks of sign-off (next section).
+
+Timing ECO completed, final stage, own checks and sign-off
+----------------------------------------------------------
+
+The ECO was run again on r15's routed database with the script of ``4c14af4``, which strips only the
+net of a pin without an access point. It made the same swaps and hold buffers, stopped on the same scan
+enable pin, stripped its net (28 pins) alone and routed:
+
+.. code-block:: none
+
+   eco: u_compactor.u_window.g_row\[3\].g_word\[5\].word_q\[14\]_reg/SE has no access point, its net net14621 (28 pins) is rerouted
+   violations by iteration: 738 208 173 85 47 47 5 5 5 3 3 3 3 2 ... 2
+   func slow setup worst slack -31.8 ps, hold worst slack 4.9 ps (extracted, after)
+   func fast setup worst slack 192.2 ps, hold worst slack 5.4 ps (extracted, after)
+   detailed route violations 2
+   eco 7840.09 s 33961032 kB
+
+The first iteration left 738 violations with one net stripped, about as many as r15's first attempt with
+all of the cell's nets (750): they do not come from the stripped nets. Two stood after 30 iterations,
+both of kinds that the route stage left: ``lane_bist_done[0]`` against VSS on M6 over ``u_lane1`` and
+one M3 spacing marker against VSS in the spine at (261.7, 13.5) um. The ECO took 2 h 11 min, with its
+first attempt, and 34.0 GB.
+
+The final stage and the own checks ran on its database (``make top-final``, then ``top-targets``,
+``top-scan-flush``, ``top-capture`` and ``flat-timing`` with their bad inputs):
+
+.. code-block:: none
+
+   antenna violations 0
+   stream: build/urtica_fac/6_final.gds, 216 cells, 0 errors
+   PASS  slvt                   4519 of 64892 cells, 6.96%, at most 28
+   PASS  hold_buffers           9516 buffers, 693.7 um2, 7.44% of 9327.7 um2 cell area, under 10
+   PASS  scan:balance           43 chains of 247 to 248 flops, (max-min)/max 0.40%, at most 2
+   PASS  scan:lockups           158 crossings between clock branches, 158 lockup latches
+   PASS scan flush: 43 chains
+   PASS capture: 3 clocks
+   func     slow setup worst slack   -31.8 ps, hold worst slack     4.9 ps, 0 drivers unannotated
+   func     fast setup worst slack   194.9 ps, hold worst slack     4.1 ps, 0 drivers unannotated
+   flat timing: 2 results negative or with unannotated drivers
+
+Every target check passed and failed on its bad input; the scan flush and the capture simulation passed
+and failed on theirs. Flat timing, with the lanes' netlists and parasitics, gives the same setup miss as
+the top's own timing and hold of +4.9 ps at SS and +4.1 ps at FF in all four modes: the lane boundary adds
+no miss.
+
+The full sign-off beside r16's route stage was stopped by the kernel's out-of-memory killer after nine
+checks had passed (size, design, structure, crossings, bench, placement, coverage, equiv, grid) and
+antenna had been found not applicable, since the kit has no antenna rules. The checks that judge the layout were then run alone, two at a time
+(``signoff run --only parasitics,corners,slack,clocks,electrical,routing,lvs,ir,power,macros,sdc,
+constrained,exceptions,levels,goals -j 2``):
+
+.. code-block:: none
+
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 1 shorts: VSS to lane_bist_done[0]
+   PASS  power        5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   12 of 25 items passed
+           fail slew/func/SS: 387 pins over; worst _48788_/B 0.7645 ns (at most 0.32), place13694/A 0.6385 ns
+           fail slew/func/TT: 109 pins over; fail slew/func/FF: 111 pins over (the same in each mode)
+   OPEN  slack        94 of 96 items passed
+           fail setup/func/SS: -0.031835 ns (at least 0), u_compactor.u_pack.bitmap_valid_q[2]_reg/QN to
+                u_compactor.pack_data[544]_reg/D; 19 of 23669 endpoints miss, by 0.1676 ns in all
+           fail setup/bist/SS: the same
+   PASS  corners      17 of 17 items passed
+   PASS  macros       15 of 15 items passed
+   OPEN  routing      4 of 7 items passed
+           fail rules/Metal_Spacing/M3: VSS and net9281 at 261.712 13.500 um
+           fail rules/Short/M6: VSS and lane_bist_done[0] at 192.816 9.168 um
+   OPEN  clocks       38 of 44 items passed
+           fail port_skew/func/SS/clk: 0.063324 ns (at most 0.05), m_axis_tdata[198]_reg/CLK at 0.6353,
+                mean 0.572; 33 of 1635 port registers over (the same in bist)
+           fail slew/func/TT: 191.01 ps (at most 60), stage_bist_rdata[908]_reg/CLK; 16 of 10814 pins over
+                (the same in each mode)
+   PASS  constrained  33 of 33 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          44 of 44 items passed
+   FAIL  levels       0 of 1 items passed
+           fail fac_lane: no run of its own has judged this GDS
+   ERROR goals        0 of 4 items passed (the bench and the die area were not measured in this run)
+
+Port-register skew is 63.3 ps at SS against 50, on 33 of 1,635 registers (r13: 162.6 ps), and within
+the limit at TT and FF. Clock slew is 191.0 ps at TT on 16 clock pins against 60 (r13: 218.7 ps), at the
+BIST's capture registers of the staging SRAMs, whose upper tree nets run past the macros (see r16).
+``levels`` failed because the lane's GDS had been streamed again by the final stage in the worktree of
+this run, whose ``stream.py`` was newer than the GDS by date: the lane's sign-off of r14 judged the
+earlier file. Since then the GDS is streamed again only when the content of its inputs changes.
+``goals`` read figures that this partial run did not measure.
+
+Static drop was 9.53 mV on VDD (1.36%) and 9.66 mV on VSS (1.38%) against 1.8%, an estimate on the
+typical-only SRAM views. Hold passes in every mode at every corner, the first time on the top. The
+setup miss of 31.8 ps is the pack stage's, as on the routes, and r16 moves its adders ahead of the
+capture stage. Slew is over the limit on 387 pins at SS (r13: 1,147), since the ECO no longer repairs
+it. ``drc``, ``gatesim``, ``mutants``, ``lock``, ``rtl``, ``frozen``, ``rebuilt``, ``faults`` and
+``record`` were not run on r15.
+
+Where the route stage's violations sit
+--------------------------------------
+
+Of the 10,915 violations after the route stage's second iteration (``route_drc.rpt-1.rpt``), 10,776
+lie in the spine, 8,467 in the 32.9 um band between the die's south edge and the staging SRAMs, and
+5,446 within about 10 um of the two 10.8 um channels between the SRAM pairs (x = 253 to 264 and 354 to
+365 um), where the pins of ``g_macro[1]`` and ``g_macro[3]``, on their west edges, face the channels
+and their read data leave southwards to the output slice. That band and those channel mouths are what
+the router's iterations spend their time on; the floorplan has not yet been changed for it.
 
 .. list-table:: The top, r14 against r15
    :header-rows: 1
@@ -156,3 +262,12 @@ sign-off or own check was made of r15's top.
    * - the same after the hold swaps (no new routing)
      - not run
      - -4.5 ps
+   * - sign-off on the final database: setup at SS, hold
+     - not run
+     - -31.8 ps (19 endpoints), hold passes
+   * - sign-off: port-register skew at SS, clock slew at TT
+     - not run
+     - 63.3 ps, 191.0 ps
+   * - sign-off: pins over the slew limit at SS, static drop
+     - not run
+     - 387, 1.38%

@@ -328,3 +328,25 @@ from the clock tree and global routing on, so those columns are empty until then
      -
      -
      - :doc:`r15_lane_clock_trunk`
+   * - r15
+     - top
+     - timing ECO routed, final, layout sign-off
+     - -31.8
+     -
+     - +4.9 (SS), +4.1 (FF)
+     -
+     - 2
+     - 64,892 (final)
+     - 9,328
+     - :doc:`r15_lane_clock_trunk`
+   * - r16
+     - top
+     - clock tree
+     - -8.1
+     -
+     - -10.4 (FF)
+     -
+     -
+     - 53,140 (placed)
+     - 9,123
+     - :doc:`r16_pack_sums_port_pads`
