@@ -427,8 +427,8 @@ The SRAM macros have typical views only. The constraints give them twice the cel
 slow and fast views, so every timing figure that rests on a path through a macro is an estimate, at
 both levels. Power and drop rest on the fixed power per macro, so they are estimates too.
 
-The top is not signed off. Its last sign-off (r13, on the detailed route without the timing ECO) left
-three classes open, and the routing of r14 a fourth. They stand in ``signoff/pending``:
+The top is not signed off. The layout checks of sign-off on r15's final database, after its timing
+ECO, leave five classes open. They stand in ``signoff/pending``:
 
 .. list-table:: Open sign-off items of the top
    :header-rows: 1
@@ -437,28 +437,26 @@ three classes open, and the routing of r14 a fourth. They stand in ``signoff/pen
      - Open item
      - State
    * - slack
-     - setup at SS inside the compactor's pack stage, hold at SS and FF into the window's words (r13),
-       hold at FF on scan inputs (r14)
-     - r15's routes: -191.5 ps setup at SS, -15.8 ps hold at FF; the timing ECO's flavor swaps took them
-       to -31.6 ps and -4.5 ps on its own figures without new routing; the routing of its 6 hold buffers
-       did not end within the run
+     - setup at SS inside the compactor's pack stage
+     - -31.8 ps on 19 endpoints (r15, after the ECO's flavor swaps); hold is met in all four modes at
+       every corner; r16 moves the pack stage's count adders ahead of its capture registers
    * - clocks
-     - port-register skew on the window's gated words, clock slew on the leaves of the BIST's gated
-       clocks (r13)
-     - each lane hangs on a repeated clock path of its own from the port since r15 and sits within
-       3.3 ps of its lead; the port registers lie within 47.7 ps of the mean at SS on r15's clock-tree
-       estimate, not yet measured on routes by sign-off
+     - port-register skew at SS, clock slew at TT on the staging SRAMs' BIST capture registers
+     - 63.3 ps against 50 on 33 of 1,635 registers and 191.0 ps against 60 on 16 pins (r15); the
+       clock-tree stage pads early port registers since r16
    * - electrical
      - slew after detailed routing
-     - the repair on the global routes keeps 20% in hand since r14; the ECO no longer repairs slew,
-       since its routing took longer than a build allows
-   * - routing
-     - nets across inner lanes with shorts to the lanes' M6 straps (r11, r14, r15)
-     - r15 ended with 4 violations, among them ``lane_bist_done[0]`` over ``u_lane1``; the output band
-       over each inner lane is full on the global routes
+     - 387 pins over 320 ps at SS, worst 764.5 ps (r15); no stage after the global routes repairs slew
+   * - routing, lvs
+     - ``lane_bist_done[0]`` shorted to a VSS strap on M6 over ``u_lane1`` (r11, r15), one M3 spacing
+       marker in the spine
+     - 2 violations (r15); the net runs through zero-capacity rows on the global routes
 
-Routing, LVS, static IR drop (1.54% against 1.8%), crossings and constrained passed in r13. The lane is
-signed off with shift-mode hold on its gated flops' scan paths timed (r14); the top has not been.
+Static IR drop (1.38% against 1.8%, an estimate on the typical-only SRAM views), power, parasitics,
+corners, macros, sdc, constrained and exceptions passed on r15, and crossings and equivalence in its
+stopped full run. DRC passed in r13 and was not run on r15. The lane is signed off with shift-mode hold
+on its gated flops' scan paths timed (r14); flat timing of r15 gives +4.1 ps hold at FF across the lane
+boundary.
 
 The hand-off of each level holds its GDS, final netlist, parasitics, LEF abstract, Liberty at three
 corners, constraints by mode and corner, chain definitions and the test protocol (see *Urtica-FAC hand-off

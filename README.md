@@ -18,43 +18,49 @@ and the scan test protocol in [doc/test_protocol.rst](doc/test_protocol.rst). Ru
 
 The lane partition is signed off; the top is not. Lane figures come from run r14, a build of the
 lane's inputs as they stand since commit `33eb57f`, made and signed off in a build folder of its own.
-The top's sign-off figures come from run r13, built at `f402f18` and signed off on its detailed route
-without the timing ECO. The tops of r14 (built at `0501e39` on the lane's earlier routing) and r15
-(built at `9439121` on the signed-off lane, ECO at `18f8d21`) reached detailed routing and their ECO and
-were not signed off. Bench figures come from the RTL at `4061e71`.
+The top's figures come from run r15, built at `9439121` on the signed-off lane, its timing ECO run with
+the script of `4c14af4`, and judged by the layout checks of sign-off (`signoff run --only` with 15 checks;
+the full run beside another route stage was stopped by the out-of-memory killer after nine checks had
+passed). The top of r16 (RTL and clock tree of `1acfdb3`) reached detailed routing in this session;
+see below. Bench figures come from the RTL at `69a74a9`, which gives the same bench figures as `4061e71`.
 
 - Lane: `SIGNOFF PASS fac_lane`, 27 checks, on the shift-mode constraints that time every gated flop's
   scan path (r14; `lock`, which had nothing to compare with in that folder, passes in CI): slack in all
   four modes at SS and FF (+65.1 ps setup at SS, +8.1 ps hold at FF), static drop, DRC, LVS,
-  equivalence, crossings, gatesim, coverage and mutants among them. The lane now repairs hold,
-  slew and load on its global routes, since a routing without that repair missed hold by 11.8 ps at FF
-  (r14). Its abstract and its three timing views, one corner a session, are what the top is built on
-  since r15.
-- Top: the sign-off of r13 (`SIGNOFF FAIL urtica_fac`) passes routing, LVS, static IR drop, crossings and
-  constrained, besides DRC, equivalence, gatesim (the bench's runs, `bist` and `tap` among them, on the
-  final netlist), macros, grid and power. Three classes stay open in `signoff/pending`: slack (-132.4 ps
-  setup at SS, -25.8 ps hold at SS), clocks (port-register skew 162.6 ps against 50 at SS, clock slew
-  218.7 ps against 60 at TT) and electrical (1,147 pins over the 320 ps slew limit at SS). On the same
-  database the top's own checks pass, each failing on its bad input: targets, the scan flush through all
-  43 chains and the capture simulation of each clock; flat timing gives the top's own figures, so the
-  lane boundary adds no miss. The top's figures in `runs/signoff.csv` are r13's.
-- Top of r15 (built at `9439121`, ECO at `18f8d21`, on the signed-off lane): each lane now hangs on a
-  repeated clock path of its own from the port and sits within 3.3 ps of its 161 ps lead (r14: about
-  110 ps late), and the port registers lie within 47.7 ps of the register mean at SS on the clock-tree
-  stage's estimate. Routing ended with 4 violations after 30 iterations (3 h 4 min for the stage), at
-  -191.5 ps setup at SS and -15.8 ps hold at FF on the extracted routes. The ECO's flavor swaps took
-  setup to -31.6 ps (4,021 cells to SLVT) and hold to -4.5 ps (16 cells to RVT) on its own figures; the
-  routing of its 6 hold buffers had not ended when it was stopped, so r15 has no final database,
-  sign-off or own check ([runs/r15_lane_clock_trunk.rst](runs/r15_lane_clock_trunk.rst)).
+  equivalence, crossings, gatesim, coverage and mutants among them. The lane repairs hold, slew and load
+  on its global routes. Its abstract and its three timing views, one corner a session, are what the top
+  is built on since r15.
+- Top of r15 (`SIGNOFF FAIL urtica_fac` on its final database): hold passes in all four modes at every
+  corner, for the first time on the top, and static drop (1.38% against 1.8%), power, parasitics,
+  corners, macros, sdc, constrained and exceptions pass, besides size, design, structure, crossings,
+  bench, placement, coverage, equivalence and grid in the stopped full run. Open in `signoff/pending`:
+  slack (-31.8 ps setup at SS on 19 endpoints of the compactor's pack stage), clocks (port-register skew
+  63.3 ps against 50 at SS, clock slew 191.0 ps against 60 at TT on the staging SRAMs' BIST capture
+  registers), electrical (387 pins over the 320 ps slew limit at SS), routing and LVS (2 violations,
+  among them `lane_bist_done[0]` shorted to VSS over `u_lane1`). `levels` failed because the final
+  stage had streamed the lane's GDS again after its sign-off (fixed in `ccd6139`); DRC, gatesim,
+  mutants, `rtl`, `frozen`, `rebuilt`, `faults` and `record` did not run on r15. On the same database
+  the top's own checks pass, each failing on its bad input: targets, the scan flush through all 43
+  chains and the capture simulation of each clock; flat timing with the lanes' netlists and parasitics
+  gives the top's own setup miss and +4.1 ps hold at FF, so the lane boundary adds no miss
+  ([runs/r15_lane_clock_trunk.rst](runs/r15_lane_clock_trunk.rst)). `runs/signoff.csv` still holds
+  r13's full sign-off.
+- Top of r16 (RTL of `69a74a9`, clock tree of `a9b1b72` and `1acfdb3`): the pack stage's count adders
+  now sit ahead of its capture registers; on the first global routes setup reads -113.8 ps at SS against
+  r15's -163.5. The clock tree delays the registers where a lane's trunk is too slow for its lead, and
+  pads early port registers: the port registers lie within 54.6 ps of the mean at SS on the tree's
+  estimate (115.2 ps without the two steps). Its detailed routing had not ended at this commit
+  ([runs/r16_pack_sums_port_pads.rst](runs/r16_pack_sums_port_pads.rst)).
 - Shift-mode timing was incomplete in every build up to r13: with `scan_en` held at 1 by the case
   analysis, OpenSTA drops the clock gates' rising arc, so the scan paths of the gated flops were neither
   repaired nor signed off. The constraints since `4061e71` set the case on the scan flops alone; the
   lane of r14 is signed off with them.
 
-**RTL freeze.** The RTL was frozen at commit `45f34fa`. Three changes to the spine followed, each for a
-miss in the r11 or r12 reports (run r13): the output slice's skid select is registered, the staging pair
-select is kept as one copy per output word, and the output slice is gated by word. The lane's RTL is
-unchanged. The lane's outline is 97.038 x 145.530 um (14,122 um2), the top's die 617.544 x 149.850 um
+**RTL freeze.** The RTL was frozen at commit `45f34fa`. Four changes to the spine followed, each for a
+miss in the reports: the output slice's skid select is registered, the staging pair select is kept as
+one copy per output word, and the output slice is gated by word (r11 and r12 reports, run r13); the pack
+stage's count adders sit ahead of its capture registers (the worst setup paths of r13 and r15, run r16).
+The lane's RTL is unchanged. The lane's outline is 97.038 x 145.530 um (14,122 um2), the top's die 617.544 x 149.850 um
 (92,539 um2). Line and branch coverage run in CI at both levels. A later RTL change needs a reason from a
 report, a review finding or a failing test.
 
@@ -68,21 +74,22 @@ report, a review finding or a failing test.
 | lane DRC, LVS, routing | no violation | none | sign-off, r14 |
 | lane cells | planned 23,000 | 21,418 synthesis, 24,995 placed | sign-off, r14 |
 | lane outline and utilization | 1.5:1 at 46% | 97.0 x 145.5 um, 46.06% at the floorplan | r09 |
-| top setup, four modes, SS and FF | 0 ps or more | -132.4 ps at SS in `func` and `bist` (668 endpoints), +95.9 ps at TT | sign-off, r13 (detailed route, no ECO) |
-| top hold, four modes, SS and FF | 0 ps or more | -25.8 ps at SS, -21.8 ps at FF (`u_compactor.fill_column[3]` into the window's words) | sign-off, r13 (detailed route, no ECO) |
-| top routing | no violation | none | sign-off, r13 |
-| top static IR drop | at most 1.8% | 1.54% (10.7 mV) | sign-off, r13 (estimate, typical-only SRAM views) |
-| top slew | at most 320 ps | 1,147 pins over at SS, worst 604 ps | sign-off, r13 (detailed route, no ECO) |
-| top flat timing, lanes' netlists and parasitics | 0 ps or more | -132.4 ps setup at SS, -25.8 ps hold at SS, -21.8 ps at FF | `make flat-timing` recipe, r13 |
+| top setup, four modes, SS and FF | 0 ps or more | -31.8 ps at SS in `func` and `bist` (19 endpoints) | sign-off, r15 (final, after the ECO) |
+| top hold, four modes, SS and FF | 0 ps or more | met in all four modes, +4.9 ps at SS, +4.1 ps at FF | sign-off and flat timing, r15 |
+| top routing | no violation | 2 (`lane_bist_done[0]` short to VSS, one M3 spacing) | sign-off, r15 |
+| top static IR drop | at most 1.8% | 1.38% (9.66 mV, VSS) | sign-off, r15 (estimate, typical-only SRAM views) |
+| top slew | at most 320 ps | 387 pins over at SS, worst 764.5 ps | sign-off, r15 |
+| top clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | 63.3 ps at SS, 191.0 ps | sign-off, r15 |
+| top flat timing, lanes' netlists and parasitics | 0 ps or more | -31.8 ps setup at SS, hold met (+4.9 ps at SS, +4.1 ps at FF) | `make flat-timing`, r15 |
 | top cells at synthesis (lanes as blocks) | planned about 49,000 (first synthesis), bar 98,000 | 48,999 | sign-off, r13 |
 | top die and channels | about 620 x 150 um, channels at most 12 um | 617.5 x 149.9 um, 11.7 um channels | r10 |
 | outline at RTL freeze (goal) | lane at most 14,200 um2, top at most 93,000 um2 | 14,122 um2, 92,539 um2 | sign-off goals, r12 (lane) and r13 (top) |
-| SLVT share | at most 28% of instances | lane 0.69%, top 0.61% | own target check, r09 and r13 |
-| hold buffers | under 10% of cell area | lane 3.62%, top 8.03% | own target check, r09 and r13 |
-| scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 247 to 248 (0.40%), all shifted on the final netlists | own target check and scan flush, r09 and r13 |
+| SLVT share | at most 28% of instances | lane 0.69%, top 6.96% | own target check, r09 and r15 |
+| hold buffers | under 10% of cell area | lane 3.62%, top 7.44% | own target check, r09 and r15 |
+| scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 247 to 248 (0.40%), all shifted on the final netlists | own target check and scan flush, r09 and r15 |
 | line and branch coverage | at least 90% | lane 100% and 100%, top 99.6% and 98.5% | `signoff --only coverage` (also in CI) |
-| mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 17 (r12); top 26 and 19 (r13 RTL) | `signoff --only mutants` in CI |
-| top DRC, LVS | no violation | none | sign-off, r13 |
+| mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 17 (r12); top 26 and 19 (RTL of `69a74a9`) | `signoff --only mutants` in CI |
+| top DRC, LVS | no violation | DRC none (r13; not run on r15), LVS one short (`lane_bist_done[0]` to VSS) | sign-off, r13 and r15 |
 
 ## Build and test
 
@@ -119,11 +126,11 @@ arrivals, chain balance, lockups, pin edges, channels, layers), `lane-scan-flush
 netlist), `top-capture` (one clock port pulsed in a capture, for each of the three clocks), `reset-check`
 and `flat-timing`. On the lane, the target checks and the scan flush on the final
 netlist pass with their bad inputs failing (r09); on the top, the target checks, the scan flush and the
-capture simulation pass and flat timing fails on the top's timing misses, each twin failing on its bad
-input (r13).
+capture simulation pass and flat timing fails on the top's setup miss alone, each twin failing on its
+bad input (r15).
 
-The top's route stage runs at 14 threads and takes up to 32 GB and over 2 h (r12), and the timing ECO about
-30 GB: nothing else large may run beside them on a 47 GB machine. Every other stage runs at 4 threads.
+The top's route stage runs at 14 threads and takes up to 32 GB and over 3 h (r15), and the timing ECO about
+34 GB: nothing else large may run beside them on a 47 GB machine. Every other stage runs at 4 threads.
 
 ## Layout
 
@@ -140,31 +147,38 @@ The top's route stage runs at 14 threads and takes up to 32 GB and over 2 h (r12
 
 ## Open items
 
-The top is not signed off. Slack, clocks and electrical stand in `signoff/pending` with their figures
-and causes.
+The top is not signed off. Slack, clocks, electrical, routing and LVS stand in `signoff/pending` with
+their figures and causes.
 
-- Slack and electrical (r13 sign-off, detailed route without the ECO): -132.4 ps setup at SS, -25.8
-  ps hold at SS, 1,147 pins over the 320 ps slew limit. On r15's routes: -191.5 ps setup at SS (inside
-  the compactor's pack stage, launched 78 ps after its capture register's clock), -15.8 ps hold at FF.
-  The ECO's flavor swaps take them to -31.6 ps and -4.5 ps without new routing; the ECO then adds hold
-  buffers alone (6 in r15), and no longer repairs slew or setup with the resizer, whose routing took
-  longer than a build allows (r14: 15,330 violations after the first iteration for 1,732 nets).
-- ECO routing: in r13's trial, r14 and r15 the detailed router stopped on a scan enable pin (DRT-1231),
-  in r13's trial and r15 of a cell whose footprint the ECO had not changed (in r14 this was not checked). With that cell's nets rerouted too, r15's routing
-  of 54 nets left 750 violations after its first iteration and had not ended when it was stopped, so r15
-  has no final database.
-- Routing (r15): 4 violations left after 30 iterations, `lane_bist_done[0]` against a VSS strap on M6
-  over `u_lane1` (the same net shorted there in r11) and three M3 markers against the supply rails in the
-  spine. The output band over each inner lane is full on the global routes (443 markers, 170 of them
-  `lane_bist_done[0]` through zero-capacity rows).
-- Clocks (r13 sign-off): port-register skew 162.6 ps against 50 at SS on the compactor window's gated
-  words, and clock slew 218.7 ps against 60 at TT on the BIST's check registers. The project's
-  port-register set counts every port timed in `clk` (1,636 on r15), the clock-tree stage moves far leaf
-  buffers to their registers, and since r15 each lane hangs on a repeated clock path of its own from the
-  port (within 3.3 ps of its lead, r14: about 110 ps late). On r15's clock-tree estimate the port
-  registers lie within 47.7 ps of the mean at SS; sign-off has not measured them on r15's routes.
-- `levels` failed in r13's full sign-off; a run of `levels` alone on the same databases, with the lane's
-  passing run in `build/signoff/fac_lane`, passes, and its pending row is removed.
+- Slack (r15 sign-off on the final database): -31.8 ps setup at SS on 19 endpoints of the compactor's
+  pack stage after the ECO's flavor swaps (-191.5 ps on the routes before them); hold is met. The ECO
+  adds hold buffers after its flavor swaps and does not repair setup or slew with the resizer, whose
+  routing took longer than a build allows (r14). r16 moves the pack stage's adders ahead of its capture
+  registers.
+- Electrical (r15): 387 pins over the 320 ps slew limit at SS, worst 764.5 ps; no stage after the
+  repair on the global routes repairs slew.
+- Clocks (r15): port-register skew 63.3 ps against 50 at SS on 33 registers, and clock slew 191.0 ps
+  against 60 at TT on 16 clock pins of the staging SRAMs' BIST capture registers. The level-1 nets of
+  those capture trees run from their drivers past the macros (r16's tree: a leaf buffer at 160 ps at FF
+  on the estimate). The clock-tree stage pads early port registers since r16; a late port register
+  (behind a wire repeater of the tree builder's net repair) is not moved.
+- Routing and LVS (r15): `lane_bist_done[0]` shorted to a VSS strap on M6 over `u_lane1` (also in r11),
+  and one M3 spacing marker against VSS in the spine. `lane_bist_done[0]` runs through zero-capacity rows
+  on the global routes; the fix lies in the lane's pin plan or abstract.
+- ECO routing: the detailed router stops on a scan enable pin without an access point (DRT-1231) in
+  every ECO so far, on a cell whose footprint the ECO did not change. With only that pin's net stripped,
+  r15's ECO routed to 2 violations, but its first iteration left 738 for 54 changed nets, and the stage
+  took 2 h 11 min and 34 GB.
+- DRC, gatesim, mutants, `rtl`, `frozen`, `rebuilt`, `faults` and `record` have not run on r15's final
+  database, and `levels` failed on a lane GDS streamed again after the lane's sign-off.
+- Run time: the top's route stage took 3 h 4 min at 14 threads and 31.5 GB in r15; of the violations
+  left after its second iteration, 78% lie in the 32.9 um band between the die's south edge and the
+  staging SRAMs and half near the mouths of the two 10.8 um channels between the SRAM pairs, whose
+  macros' pins face those channels. The floorplan has not been changed for it. `make signoff` from a
+  clean checkout has not run as one target, and at these times it does not fit in one session with
+  room to land, so release 1.0 has not been made.
+- The route stage and the ECO need the machine to themselves: beside r16's route stage (31 GB) the
+  kernel's out-of-memory killer stopped r15's full sign-off (r13: the same beside the ECO).
 - The lane's route stage reports its setup after the repair with `scan_en` still free, which reads
   -801.1 ps on r14's lane; the mode sessions after routing read +65.1 ps.
 - Run time: the top's route stage took 3 h 4 min at 14 threads and 31.5 GB in r15 (r14: 1 h 53 min), its
