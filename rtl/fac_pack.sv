@@ -27,7 +27,7 @@ module fac_pack
   // The sums select the shifts of all 640 packed bits. Computed from the capture registers, their
   // adders sat in front of the select buffer trees on the worst path of the pack stage (r13, r15); the
   // lanes' outputs are registers, so the adders go ahead of the capture stage, which holds the sums.
-  logic [2:0]                  lane_count [LANES];
+  logic [LANES-1:0][2:0]       lane_count;
   logic [3:0]                  lane_pair_low_count;
   logic [4:0]                  lane_total_count;
 
@@ -42,7 +42,7 @@ module fac_pack
   // capture stage
   logic [LANES-1:0]                bitmap_valid_q;
   logic [LANES*32-1:0]             bitmap_q;
-  logic [2:0]                      count [LANES];
+  logic [LANES-1:0][2:0]           count;
   logic [3:0]                      pair_low_count;
   logic [4:0]                      total_count;
   logic [LANES*LANE_WORDS*32-1:0]  plane_q;
@@ -52,7 +52,7 @@ module fac_pack
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bitmap_valid_q <= '0;
-      count <= '{default: '0};
+      count <= '0;
       pair_low_count <= '0;
       total_count <= '0;
       last_q <= '0;
