@@ -350,3 +350,14 @@ from the clock tree and global routing on, so those columns are empty until then
      - 53,140 (placed)
      - 9,123
      - :doc:`r16_pack_sums_port_pads`
+   * - r16
+     - top
+     - detailed route
+     - -184.6
+     -
+     - -15.9 (SS), -27.0 (FF)
+     - 425 markers
+     - 28
+     -
+     -
+     - :doc:`r16_pack_sums_port_pads`

@@ -21,8 +21,9 @@ lane's inputs as they stand since commit `33eb57f`, made and signed off in a bui
 The top's figures come from run r15, built at `9439121` on the signed-off lane, its timing ECO run with
 the script of `4c14af4`, and judged by the layout checks of sign-off (`signoff run --only` with 15 checks;
 the full run beside another route stage was stopped by the out-of-memory killer after nine checks had
-passed). The top of r16 (RTL and clock tree of `1acfdb3`) reached detailed routing in this session;
-see below. Bench figures come from the RTL at `69a74a9`, which gives the same bench figures as `4061e71`.
+passed). The top of r16, built at `1acfdb3`, was routed and not yet taken through its ECO; its pack
+stage's RTL was then written with packed arrays for Icarus (`bad8171`, the same registers). Bench
+figures come from the RTL at `bad8171`, which gives the same bench figures as `4061e71`.
 
 - Lane: `SIGNOFF PASS fac_lane`, 27 checks, on the shift-mode constraints that time every gated flop's
   scan path (r14; `lock`, which had nothing to compare with in that folder, passes in CI): slack in all
@@ -45,11 +46,15 @@ see below. Bench figures come from the RTL at `69a74a9`, which gives the same be
   gives the top's own setup miss and +4.1 ps hold at FF, so the lane boundary adds no miss
   ([runs/r15_lane_clock_trunk.rst](runs/r15_lane_clock_trunk.rst)). `runs/signoff.csv` still holds
   r13's full sign-off.
-- Top of r16 (RTL of `69a74a9`, clock tree of `a9b1b72` and `1acfdb3`): the pack stage's count adders
-  now sit ahead of its capture registers; on the first global routes setup reads -113.8 ps at SS against
-  r15's -163.5. The clock tree delays the registers where a lane's trunk is too slow for its lead, and
-  pads early port registers: the port registers lie within 54.6 ps of the mean at SS on the tree's
-  estimate (115.2 ps without the two steps). Its detailed routing had not ended at this commit
+- Top of r16 (built at `1acfdb3`, RTL of `69a74a9`): the pack stage's count adders now sit ahead of
+  its capture registers; on the first global routes setup reads -113.8 ps at SS against r15's -163.5,
+  and on the extracted routes the pack stage no longer limits it. The clock tree delays the registers
+  where a lane's trunk is too slow for its lead, and pads early port registers: the port registers lie
+  within 54.6 ps of the mean at SS on the tree's estimate (113.4 ps without the two steps). The route
+  stage took 2 h 28 min (r15: 3 h 4 min) and left 28 violations, 27 of them one net between two wire
+  repeaters across `u_lane1`. On the extracted routes setup is -184.6 ps at SS, from the window's fill
+  column into a gated word that is clocked 156 ps before the launching register, and hold -27.0 ps at
+  FF into a pack register behind a late, repaired branch of the tree. r16 has had no ECO or sign-off
   ([runs/r16_pack_sums_port_pads.rst](runs/r16_pack_sums_port_pads.rst)).
 - Shift-mode timing was incomplete in every build up to r13: with `scan_en` held at 1 by the case
   analysis, OpenSTA drops the clock gates' rising arc, so the scan paths of the gated flops were neither
@@ -88,7 +93,7 @@ report, a review finding or a failing test.
 | hold buffers | under 10% of cell area | lane 3.62%, top 7.44% | own target check, r09 and r15 |
 | scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 247 to 248 (0.40%), all shifted on the final netlists | own target check and scan flush, r09 and r15 |
 | line and branch coverage | at least 90% | lane 100% and 100%, top 99.6% and 98.5% | `signoff --only coverage` (also in CI) |
-| mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 17 (r12); top 26 and 19 (RTL of `69a74a9`) | `signoff --only mutants` in CI |
+| mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 17 (r12); top 26 and 19 (RTL of `bad8171`) | `signoff --only mutants` in CI |
 | top DRC, LVS | no violation | DRC none (r13; not run on r15), LVS one short (`lane_bist_done[0]` to VSS) | sign-off, r13 and r15 |
 
 ## Build and test
@@ -161,10 +166,15 @@ their figures and causes.
   against 60 at TT on 16 clock pins of the staging SRAMs' BIST capture registers. The level-1 nets of
   those capture trees run from their drivers past the macros (r16's tree: a leaf buffer at 160 ps at FF
   on the estimate). The clock-tree stage pads early port registers since r16; a late port register
-  (behind a wire repeater of the tree builder's net repair) is not moved.
+  (behind a wire repeater of the tree builder's net repair) is not moved. On r16's routes the register
+  tree's own spread sets both worst paths: a gated window word clocked 156 ps before its launching
+  register (setup -184.6 ps) and a pack register behind a repaired branch 90 ps after the mean (hold
+  -27.0 ps at FF). The tree's gated and ungated branches need balancing by construction.
 - Routing and LVS (r15): `lane_bist_done[0]` shorted to a VSS strap on M6 over `u_lane1` (also in r11),
   and one M3 spacing marker against VSS in the spine. `lane_bist_done[0]` runs through zero-capacity rows
-  on the global routes; the fix lies in the lane's pin plan or abstract.
+  on the global routes; the fix lies in the lane's pin plan or abstract. In r16 a net between two wire
+  repeaters that cross `u_lane1` left 27 of its 28 violations: no repeater may sit where its net must
+  cross a lane below M7.
 - ECO routing: the detailed router stops on a scan enable pin without an access point (DRT-1231) in
   every ECO so far, on a cell whose footprint the ECO did not change. With only that pin's net stripped,
   r15's ECO routed to 2 violations, but its first iteration left 738 for 54 changed nets, and the stage
