@@ -4,7 +4,10 @@ r16 Pack sums ahead of the capture stage, port repeaters for late trunks, pads f
 The top was rebuilt from synthesis on the signed-off lane of r14, with the RTL of ``69a74a9`` and the
 clock-tree changes of ``a9b1b72`` and ``1acfdb3``. The lane was not rebuilt: its clock-tree stage, rerun
 with the changed ``4_cts.tcl`` in a folder of its own, gave a database byte for byte equal to the
-signed-off one.
+signed-off one. After this build the pack stage's counts were written as packed arrays (``bad8171``),
+since Icarus, which runs the four-state reset check, rejects the unpacked ones' assignments; that
+netlist keeps the same 10,659 registers (49,170 cells against this build's 49,117) and has not been
+placed.
 
 Changes
 -------
