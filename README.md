@@ -181,22 +181,17 @@ their figures and causes.
   took 2 h 11 min and 34 GB.
 - DRC, gatesim, mutants, `rtl`, `frozen`, `rebuilt`, `faults` and `record` have not run on r15's final
   database, and `levels` failed on a lane GDS streamed again after the lane's sign-off.
-- Run time: the top's route stage took 3 h 4 min at 14 threads and 31.5 GB in r15; of the violations
-  left after its second iteration, 78% lie in the 32.9 um band between the die's south edge and the
-  staging SRAMs and half near the mouths of the two 10.8 um channels between the SRAM pairs, whose
-  macros' pins face those channels. The floorplan has not been changed for it. `make signoff` from a
-  clean checkout has not run as one target, and at these times it does not fit in one session with
-  room to land, so release 1.0 has not been made.
+- Run time: the top's route stage took 3 h 4 min at 14 threads and 31.5 GB in r15 and 2 h 28 min in
+  r16; of r15's violations left after its second iteration, 78% lie in the 32.9 um band between the
+  die's south edge and the staging SRAMs and half near the mouths of the two 10.8 um channels between
+  the SRAM pairs, whose macros' pins face those channels. The floorplan has not been changed for it. The
+  lane's route stage takes 57 min at 4 threads and the top's ECO 2 h 11 min (r15). `make signoff` from a
+  clean checkout has not run as one target; at these stage times it takes over seven hours, so release
+  1.0 has not been made.
 - The route stage and the ECO need the machine to themselves: beside r16's route stage (31 GB) the
   kernel's out-of-memory killer stopped r15's full sign-off (r13: the same beside the ECO).
 - The lane's route stage reports its setup after the repair with `scan_en` still free, which reads
   -801.1 ps on r14's lane; the mode sessions after routing read +65.1 ps.
-- Run time: the top's route stage took 3 h 4 min at 14 threads and 31.5 GB in r15 (r14: 1 h 53 min), its
-  first detailed-route iteration leaving 33,703 violations (r14: 23,464); the lane's takes 57 min at 4
-  threads. `make signoff` from a clean checkout has not run as one target, and at these times it does not
-  fit in one session with room to land.
-- The top's first r13 sign-off was stopped by the kernel's out-of-memory killer beside the ECO (30 GB):
-  the route and the ECO need the machine to themselves.
 - The TDO flop is not on a chain (doc/test_protocol.rst).
 - Top mutants: 26 of 30, and 19 of 20 in control. The five survivors change nothing that the
   specification defines at the ports:
