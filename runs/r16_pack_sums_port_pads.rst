@@ -17,8 +17,9 @@ Changes
   640 packed bits are then selected from flops. The worst setup path of r13 (``plane_count_q[8]`` into
   ``pack_data[521]``, -132.4 ps) and of r15 (``bitmap_valid_q[1]`` into ``pack_data[575]``, -191.5 ps
   on the extracted routes) both began with these adders, two XOR stages of 175 ps at SS ahead of the
-  select buffer trees. The outputs are the same cycle for cycle: the bench passes 17 of 17 items with
-  the same figures, coverage passes, and the mutants leave the same survivors (26 of 30, 19 of 20 in
+  select buffer trees. The outputs are the same cycle for cycle by construction, since the capture
+  registers load in every cycle out of reset and the adders only move across them; the bench passes
+  17 of 17 items with the same figures, coverage passes, and the mutants leave the same survivors (26 of 30, 19 of 20 in
   control).
 - Clock tree: where a lane on its trunk comes later than its lead allows, repeaters between the clock
   port and the rest of the tree delay the registers instead. On the first tree of this run the register
