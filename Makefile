@@ -109,9 +109,9 @@ include flow/handoff.mk
 include flow/targets.mk
 include flow/scan.mk
 
-# Every level from a clean checkout to GDS, the own checks of what sign-off does not measure, each
-# with its bad input, the hand-off views and the sign-off of both levels. Each sign-off run is made
-# whatever the other gives, and the target fails if either fails.
+# Both levels from a clean checkout to GDS, then the flow's own checks with their bad inputs, the
+# hand-off views and sign-off. Each sign-off run is made whatever the other gives, and the target
+# fails if either fails.
 .PHONY: signoff
 SIGNOFF_OUT := build/signoff
 signoff:
@@ -125,7 +125,7 @@ signoff:
 	$(SIGNOFF) run signoff/urtica_fac.toml --out $(SIGNOFF_OUT)/urtica_fac || status=1; \
 	exit $$status
 
-# checks run on every landing
+# checks run on every merge
 SIGNOFF_CI := build/signoff_ci
 
 model-test:

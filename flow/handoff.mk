@@ -106,7 +106,7 @@ $(HANDOFF_TOP)/urtica_fac_%.lib: $(HANDOFF_WORK)/stamps/urtica_fac_timing
 	  || (tail -n 20 $(HANDOFF_WORK)/logs/urtica_fac_timing_$*.log; false)
 
 # Constraints of every mode at one corner a session, with the flow's port budgets counted from the
-# reference registers that its arrival helper picks at that corner.
+# reference registers that at_mean_arrival picks at that corner.
 HANDOFF_LANE_ENV = $(LANE_ENV) $(HANDOFF_ENV) HANDOFF_DB=$(LANE)/6_final.odb HANDOFF_SPEF=$(LANE)/6_final.spef
 
 $(HANDOFF_WORK)/stamps/fac_lane_sdc: $(LANE)/6_final.odb $(LANE)/6_final.spef flow/sdc/fac_lane.sdc flow/scripts/handoff_sdc.tcl \

@@ -49,9 +49,9 @@ $(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE)/6_final.def &: $(LANE)/stamps/f
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# GDS by content: a checkout's new file dates alone must not stream it again, since a new GDS is one
-# that the level's sign-off has not judged (r15: a worktree's stream.py streamed the lane again and the
-# top's check 'levels' failed on it)
+# The GDS is streamed again only when its inputs' content changes, never for new file dates after a
+# checkout, since a new GDS is one that the level's sign-off has not judged (r15: stream.py checked
+# out in a worktree streamed the lane again, and the top's 'levels' check failed on it).
 $(LANE)/stamps/stream: $(LANE)/6_final.def flow/scripts/stream.py FORCE
 	$(stamp)
 

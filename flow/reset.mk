@@ -11,7 +11,7 @@ RESET_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram7_256x256.v \
 # paths. Neither changes the reset behaviour under test.
 RESET_FLAGS := -g2012 -gsupported-assertions -Itb/reset
 
-# build and run one bench: work directory, bench, root of the RTL copy
+# build and run one testbench, given its work directory, testbench and root of the RTL copy
 define reset_run
 	@mkdir -p $(1)
 	iverilog $(RESET_FLAGS) -o $(1)/$(2).vvp -s $(2) $(addprefix $(3)/,$(RESET_RTL)) $(RESET_MODELS) \

@@ -53,7 +53,7 @@ top-capture-fault: top-scan-chains
 	  else cat $(TOP_CAPTURE)_fault.log; \
 	    echo "capture failed, but not on the $(TOP_CAPTURE_FAULT_EXTRA) flops held in the capture of $(TOP_CAPTURE_FAULT_CLOCK)"; false; fi
 
-# scan shift through all chains, lanes included, and the bench's TAP and BIST tests on the final netlists
+# scan shift through all chains, lanes included, and the TAP and BIST tests on the final netlists
 .PHONY: handoff-sims
 HANDOFF_SIMS ?= build/handoff_sims
 

@@ -112,8 +112,7 @@ $(TOP)/reports/%_slack.txt: $(TOP)/%.odb flow/scripts/mode_slack.tcl
 	cat $(foreach mode,$(TOP_MODES),$(TOP)/reports/$*_$(mode).txt) > $@
 	cat $@
 
-# timing ECO on the routed top: repair with the extracted parasitics, detailed routing of the nets
-# that it changes
+# timing ECO on the routed top, with extracted parasitics and rerouting of the changed nets only
 .PHONY: top-eco
 top-eco: $(TOP)/5_eco.odb $(TOP)/reports/5_eco_slack.txt
 

@@ -28,8 +28,8 @@ module fac_bist_sequencer #(
   localparam logic [2:0] DRAIN_CYCLES = 3'd4;
 
   // Bit 16g+j of the word at address A is the parity of A & {HIGH_MASKS[g], j}. The high masks
-  // start with zero and the five single bits, so every bit has its own mask and every address
-  // bit has a mask of its own. Each seed is that parity over one half of the address.
+  // start with zero and the five single bits, which gives each bit a distinct mask and each
+  // address bit a mask that selects it alone. Each seed is that parity over one half of the address.
   function automatic logic [5*HIGH_SLICES-1:0] high_masks();
     logic [5*HIGH_SLICES-1:0] masks;
     int n;

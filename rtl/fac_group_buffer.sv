@@ -74,7 +74,8 @@ module fac_group_buffer
   end
 
   // plane counts for the emission order
-  // Ranks take two stages: set planes in each eight and in its lower four here, offsets in L3.
+  // Ranks take two stages. The set planes in each eight and in its lower four are counted here,
+  // and the offsets in L3.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       lower_count[k] = '0;

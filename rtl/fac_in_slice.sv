@@ -75,11 +75,11 @@ module fac_in_slice
   end
 
   // both registers gated by word, not muxed
-  // One gate pair for each word keeps every gated tree local to its 32 or 33 flops. With one pair for
-  // all 513 flops the gate sat about 250 ps ahead of its registers at SS, and its enable, which comes
-  // from s_axis_tvalid, missed setup by 59.8 ps once the registers were brought to the mean clock
-  // arrival (r17's clock tree). The gates add insertion delay to these captures against the mean
-  // clock arrival, and the input constraints must allow for it.
+  // One gate pair per word keeps each gated tree local to its 32 or 33 flops. With a single pair for
+  // all 513 flops, the gate sat about 250 ps ahead of its registers at SS, and its enable from
+  // s_axis_tvalid missed setup by 59.8 ps once the registers were brought to the mean clock arrival
+  // (r17 clock tree). The gates add insertion delay to these captures against the mean clock
+  // arrival, which the input constraints must allow for.
   for (genvar w = 0; w < BEAT_WORDS; w++) begin : g_word
     localparam bit LAST = (w == BEAT_WORDS - 1);
 

@@ -78,9 +78,9 @@ module fac_out_slice
   end
 
   // both registers gated by word, not muxed
-  // One gate pair for each word keeps every gated tree local to its 33 flops, so the port registers
-  // can be balanced against the ungated ones. The gates add insertion delay to the launch of m_axis_*,
-  // and the output constraints must allow for it.
+  // One gate pair per word keeps each gated tree local to its 33 flops, so the port registers can
+  // be balanced against the ungated ones. The gates add insertion delay to the launch of m_axis_*,
+  // which the output constraints must allow for.
   logic [WIDTH-1:0] beat;
 
   assign beat = {beat_last, beat_keep, beat_data};

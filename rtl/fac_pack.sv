@@ -25,8 +25,9 @@ module fac_pack
 
   // word counts of the lanes, summed ahead of the capture stage
   // The sums select the shifts of all 640 packed bits. Computed from the capture registers, their
-  // adders sat in front of the select buffer trees on the worst path of the pack stage (r13, r15); the
-  // lanes' outputs are registers, so the adders go ahead of the capture stage, which holds the sums.
+  // adders sat ahead of the select buffer trees on the worst path of the pack stage (r13, r15).
+  // Because the lane outputs are registered, the adders go ahead of the capture stage, which holds
+  // the sums.
   logic [LANES-1:0][2:0]       lane_count;
   logic [3:0]                  lane_pair_low_count;
   logic [4:0]                  lane_total_count;

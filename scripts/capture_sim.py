@@ -233,7 +233,7 @@ def main():
         fail(f"{arguments.database} does not exist")
     chains = read_chains(arguments.chains)
 
-    # netlist with every flavor mapped onto the kit's regular-threshold models
+    # netlist with LVT and SLVT cells mapped to the RVT models
     start = time.time()
     written = os.path.join(arguments.work, "written.v")
     write_netlist(os.path.abspath(arguments.database), written, arguments.work)
@@ -246,8 +246,9 @@ def main():
     netlist = Netlist(text)
     ports = int(re.search(r"^\s*input \[(\d+):0\] scan_in;", text, re.MULTILINE).group(1)) + 1
 
-    # shift positions: flop i of a chain of n holds the bit applied L - i cycles into the load,
-    # inverted when an odd number of flops lie before it
+    # shift positions
+    # Flop i of a chain holds the bit applied L - i cycles into the load, inverted when an odd
+    # number of flops lie before it.
     longest = max(chain["flops"] for chain in chains)
     position = {}
     for chain in chains:
@@ -301,7 +302,7 @@ def main():
                  + (f" pin {relation}" if kind == "macro" else ""))
         first_stages[name] = (kind, source, relation)
 
-    # memories get the bench models, hardened blocks an empty stub
+    # testbench models for the memories, empty stubs for hardened blocks
     defined = set(re.findall(r"^module (\S+)", text, re.MULTILINE))
     masters = {master for master, _ in netlist.instances.values()} - defined
     sources = []
@@ -358,7 +359,8 @@ def main():
             expected[name] = sampled(name)
             opposite += expected[name] != loaded(name)
 
-        # unload: cycle k shows flop n - k of each chain, inverted at every flop after it and at its own output
+        # unload
+        # Cycle k shows flop n - k of each chain, inverted by each flop after it and by its own output.
         outputs = [[0] * ports for _ in range(longest)]
         care = [[0] * ports for _ in range(longest)]
         observed = {}

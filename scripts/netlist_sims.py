@@ -19,10 +19,10 @@ def fail(message):
     sys.exit(f"FAIL netlist sims: {message}")
 
 
-# Zero-delay flops race through a buffered clock tree: a flop on a deeper leaf takes the new value of a
-# flop on a shallower one in the same time step. In the copy of the sequential models each flop and
-# latch output is passed on by a nonblocking assignment, so it changes only after every clock leaf has
-# risen. Output delays would do the same, but Verilator needs more than 6 GB for them on these netlists.
+# The copied sequential models pass each flop and latch output on by a nonblocking assignment, so it
+# changes only after every clock leaf has risen. With zero-delay flops on a buffered clock tree, a flop
+# on a deeper leaf would take the new value of a flop on a shallower one in the same time step. Output
+# delays would do the same, but Verilator needs more than 6 GB for them on these netlists.
 def cell_models(work):
     models = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
     paths = []
@@ -63,7 +63,7 @@ def run_logged(command, log, timeout=None):
     return code, time.time() - start
 
 
-# one table word a scan port: the top's own chains and each lane's chains at 21 k + j
+# one table word per scan port, top-level chains at their ports and chain j of lane k at 21 k + j
 def chain_table(top_chains, lane_chains, ports, lanes):
     words = [0] * ports
     for chain in top_chains:
@@ -121,7 +121,7 @@ def verilate(top, lane, work):
     if code != 0:
         return None, seconds
 
-    # Verilator exits before the compile, and the code is compiled in 64 groups rather than one a job,
+    # Verilator exits before the compile, and the code is compiled in 64 groups rather than one per job,
     # so that two compiler jobs on the netlists stay within a few GB.
     code, more = run_logged(["make", "-C", objects, "-f", "Vurtica_fac_tb.mk", "-j", "2",
                              "OPT_FAST=-O1", "OPT_SLOW=-O0", "OPT_GLOBAL=-O1"], os.path.join(work, "compile.log"))
@@ -207,7 +207,7 @@ def main():
     results = [scan_shift(arguments, top, lane, work, out)]
     print(f"netlist sims: scan shift {'PASS' if results[0]['passed'] else 'FAIL'} in {results[0]['seconds']:.0f} s")
 
-    # the bench's own runs of these tests, as the design lists them
+    # testbench runs of these tests, as listed in the design description
     listed = json.load(open("design.json"))["bench"]["plusargs"]
     binary, build_seconds = verilate(top, lane, work)
     print(f"netlist sims: bench built on the netlists in {build_seconds:.0f} s" if binary

@@ -94,7 +94,7 @@ def main():
         sys.exit(f"FAIL scan flush: {arguments.database} does not exist")
     chains = read_chains(arguments.chains)
 
-    # netlist with every flavor mapped onto the kit's regular-threshold models
+    # netlist with LVT and SLVT cells mapped to the RVT models
     placed = os.path.join(arguments.work, "placed.v")
     write_netlist(os.path.abspath(arguments.database), placed, arguments.work)
     text = open(placed).read()
@@ -106,7 +106,7 @@ def main():
     with open(netlist, "w") as handle:
         handle.write(text)
 
-    # one table word a scan port, zero for a port whose chain is checked elsewhere
+    # one table word per scan port, zero for a port whose chain is checked elsewhere
     ports = int(re.search(r"^\s*input \[(\d+):0\] scan_in;", text, re.MULTILINE).group(1)) + 1
     words = [0] * ports
     for chain in chains:
@@ -117,7 +117,7 @@ def main():
     with open(table, "w") as handle:
         handle.write("".join(f"{word:04x}\n" for word in words))
 
-    # memories get the bench models, hardened blocks an empty stub
+    # testbench models for the memories, empty stubs for hardened blocks
     defined = set(re.findall(r"^module (\S+)", text, re.MULTILINE))
     masters = set(re.findall(r"^ ([A-Za-z]\w*) +\S+ +\(", text, re.MULTILINE)) - defined
     sources = []

@@ -415,8 +415,8 @@ module urtica_fac_tb;
       fail($sformatf("jtag_tdo changed at %0.3f ns, away from a falling TCK edge", $realtime));
   end
 
-  // every input pin is driven from a module process fed by a queue or an event, never from a class
-  // method, because Verilator lets the design see a class method's write to a pin one edge late
+  // Input pins are driven from module processes fed by queues or events, not from class methods,
+  // because Verilator lets the design see a pin written by a class method one edge late.
 
   // register port host, one four-phase access at a time on the falling edge
   typedef struct {
@@ -1018,7 +1018,7 @@ module urtica_fac_tb;
       fakeram_fault::value.push_back(value);
     endtask
 
-    // traffic helpers
+    // traffic tasks
     task stream_chunks(input int count, input int row_words, input int chunk_rows, input int kind);
       for (int c = 0; c < count; c++) generator.enqueue_chunk(row_words / 16 * chunk_rows, row_words, 1'b0, kind < 0 ? generator.random_kind() : kind);
     endtask
@@ -1268,7 +1268,7 @@ module urtica_fac_tb;
       cfg_read(REG_STATUS, value);
       if (value[2] !== 1'b1 || value[0] !== 1'b0) fail($sformatf("STATUS %h with a full length table, expected LEN_VALID 1 and IDLE 0", value));
 
-      // one read frees exactly one entry, so exactly one more chunk starts
+      // a single read frees one entry and lets exactly one more chunk start
       cfg_read(REG_LEN_OUT, value);
       if (!value[31]) fail("LEN_OUT not valid with a full length table");
       else begin
@@ -1286,7 +1286,7 @@ module urtica_fac_tb;
       if (cycle - last_accept_cycle < 400)
         fail("input not held again after one entry was read from a full table");
 
-      // LEN_IN on the first entries, then one access a chunk while 2048-word chunks run
+      // LEN_IN on the first entries, then one access per chunk while 2048-word chunks run
       drain_inputs = 1'b1;
       drain_input_every = 1;
       drain_on = 1'b1;
@@ -1945,8 +1945,8 @@ module urtica_fac_tb;
 
   endclass
 
-  // The design's assertions check state that only its resets define, so they wait until the
-  // first core reset has passed the lane's registered reset.
+  // The design assertions check state that only the resets define, so they are held off until the
+  // first core reset has passed the registered reset of the lanes.
   initial begin
     $assertoff;
     @(posedge rst_n);

@@ -114,7 +114,7 @@ def test_constant_zero_chunk():
 
 
 def test_single_bump_in_lane_one():
-    # u = 3 at column 5: z = 6 there and z = 5 (r = -3) at column 6
+    # u = 3 at column 5 gives z = 6 there and z = 5 (r = -3) at column 6
     words = [0xFFFFFFFF] * 16
     words[5] = 0xFFFFFFFC
     chunk, = compress([(words, True)], 128, 1)

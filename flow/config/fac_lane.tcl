@@ -68,9 +68,9 @@ set hold_margin 15
 set routing_adjustment 0.25
 set min_clock_routing_layer M4
 
-# Repair on the global routes, with a fifth in hand on slew and load. Without it the lane's only hold
-# repair was the clock-tree stage's, and a routing at another thread count left -16.6 ps of hold at
-# FF on the global routes and -11.8 ps at sign-off, from rst_n into lane_rst_n_reg, and six pins up to
-# 335.5 ps of slew at SS (r14).
+# Repair on the global routes, with a fifth in hand on slew and load. With hold repaired only in the
+# clock-tree stage, a routing at another thread count left six pins at up to 335.5 ps of slew at SS
+# and rst_n into lane_rst_n_reg at -16.6 ps of hold at FF on the global routes, -11.8 ps at sign-off
+# (r14).
 set route_repair 1
 set route_repair_design_args {-slew_margin 20 -cap_margin 20}

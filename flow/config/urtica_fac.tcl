@@ -58,8 +58,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 # Leaf clusters of at most 25 um across, since leaf nets of the BIST's gated clocks in the spine's
 # middle came out of routing with up to 180 ps of slew at SS (r11) against the 60 ps at TT that
-# sign-off allows. Buffers stay off the SRAMs: placed over a macro and legalized beside it, a wire
-# buffer of r19 drove 13 leaves round g_macro[3] and took 104 ps at FF on the global routes.
+# sign-off allows. Buffers stay off the SRAMs, because a wire buffer placed over one and legalized
+# beside it drove 13 leaves round g_macro[3] and took 104 ps at FF on the global routes (r19).
 set cts_args {-sink_clustering_max_diameter 25 -obstruction_aware}
 # clock buffers moved to the registers that they drive, then the gates and leaves moved to taps that
 # bring their registers to the register mean
@@ -75,8 +75,8 @@ set cts_fix_script flow/scripts/top_cts_fix.tcl
 # repair on the global routes
 set route_repair 1
 # Slew and load are repaired with a fifth in hand, since the extracted wires came out heavier than
-# the global routes' estimate: over 21,333 nets of r13, 1.10 times its capacitance at the median and
-# 1.36 at the ninetieth percentile, and 1,147 pins over the slew limit at SS after routing.
+# the global routes' estimate (r13: 1.10 times its capacitance at the median over 21,333 nets, 1.36
+# at the ninetieth percentile, and 1,147 pins over the slew limit at SS after routing).
 set route_repair_design_args {-slew_margin 20 -cap_margin 20}
 
 # a timing ECO on the routed database, which the final stage then takes

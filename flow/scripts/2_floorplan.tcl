@@ -6,7 +6,7 @@ link_design $design
 read_constraints func
 apply_dont_use
 
-# scan flops and port buffers come first, since they count in the area. The synthesis buffers are
+# Scan flops and port buffers go in first, since they count in the area. The synthesis buffers are
 # removed because repair after placement sizes those nets better.
 source flow/scripts/scan_swap.tcl
 remove_buffers
@@ -190,8 +190,7 @@ set pairs [lsort -real -unique $pairs]
 pdngen -ripup
 pdngen -reset
 
-# M6 blockage over both bands, left to the top's buses but for the gaps around the kept pairs, spread
-# evenly over the band
+# M6 blockage over both bands for the top's buses, open around the kept pairs spread over each band
 foreach band [list $input_band $output_band] {
   lassign $band low high
   set inside {}

@@ -17,8 +17,8 @@ repair_tie_fanout -separation 5 [lindex [get_lib_pins */[join $tie_high /]] 0]
 # electrical repair, then setup repair on the legal placement
 estimate_parasitics -placement
 
-# Every mode holds scan_en by case analysis, so repair would skip its net and leave it driving
-# every scan flop and clock gate unbuffered. The case is lifted for electrical repair alone.
+# The case on scan_en is lifted for electrical repair alone. Repair skips a net held by case
+# analysis, which would leave scan_en driving the scan flops and clock gates unbuffered.
 unset_case_analysis [get_ports scan_en]
 repair_design
 read_constraints func

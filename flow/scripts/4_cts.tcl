@@ -62,7 +62,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints func
 
-# a level's own balancing of the built tree, from a script named in its configuration
+# level-specific tree balancing
 if {[info exists tree_balance_script]} {
   source $tree_balance_script
   read_constraints func
@@ -125,12 +125,10 @@ proc nearest_tap {taps iterm target buffer_delay weight} {
   return $best
 }
 
-# A hardened block's clock comes down a repeated path of its own from the clock port: its lead is
-# its own insertion delay, more than the register tree's earliest taps allow (r14: the lanes hung
-# from taps at 205 to 223 ps at FF against a target near 105). The path runs along the core's top
-# edge to the spine's edge on the block's side and down that edge, which macros leave free, to the
-# block's pin height; a block beyond an inner one gets one more repeater there, and its own clock
-# buffer in the channel beside its pin takes the net across the inner block.
+# A hardened block gets its own repeated clock path from the port, because its lead (its insertion
+# delay) is more than the register tree's earliest taps allow (r14: taps at 205 to 223 ps at FF
+# against a target near 105). The path runs along the core's top edge and down the spine's edge,
+# which macros leave free, to the pin height. A block beyond an inner one gets one more repeater.
 proc place_near {inst x y} {
   global block
   set core [$block getCoreArea]
@@ -247,10 +245,9 @@ foreach iterm $macro_clocks buffer $macro_buffers lead $macro_leads weight $macr
   }
 }
 
-# No block on a trunk comes earlier than its trunk allows. Where one is late for its lead, the rest of
-# the tree comes later instead, by repeaters between the clock port and its loads other than the trunks
-# (r16: with the register mean at 283.7 ps at FF, against r15's 321.2, u_lane0 came 32 ps late on its
-# trunk and u_lane3 24 ps). The early blocks are then padded below.
+# A block on a trunk cannot come any earlier. When one is late for its lead, repeaters between the
+# clock port and its other loads delay the rest of the tree instead (r16: u_lane0 32 ps and u_lane3
+# 24 ps late at FF, with the register mean at 283.7 ps against 321.2 on r15).
 set port_delays {}
 if {[dict size $trunk_nets]} {
   for {set round 1} {$round <= 6} {incr round} {
@@ -375,7 +372,7 @@ if {[info exists hold_modes]} {
     repair_timing -hold -hold_margin $hold_margin
   }
 }
-# a level's own repair of what the general steps leave, from a script named in its configuration
+# level-specific hold fixes
 if {[info exists cts_fix_script]} {
   source $cts_fix_script
 }
@@ -413,7 +410,7 @@ foreach name $hold_names {
   incr hold_buffers
 }
 
-# skew, insertion and hold buffers, with the other modes timed one session each by the makefile
+# skew, insertion and hold buffers (other modes are timed in sessions of their own)
 set handle [open $out/reports/cts_clock.txt w]
 foreach corner {slow fast} {
   puts $handle [format "clock insertion %.1f ps at the registers (mean, %s corner)" [mean_clock_arrival clk $corner] $corner]
@@ -428,7 +425,7 @@ report_clock_skew -setup > $out/reports/cts_skew.txt
 report_clock_skew -hold >> $out/reports/cts_skew.txt
 puts [exec cat $out/reports/cts_clock.txt]
 
-# a level's own clock report, from a script named in its configuration
+# level-specific clock report
 if {[info exists clock_report_script]} {
   set port_arrivals_report $out/reports/cts_port_arrivals.txt
   source $clock_report_script

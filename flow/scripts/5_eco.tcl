@@ -8,7 +8,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 
-
 # the level's routing setup, for the global route that gives the changed nets their guides
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
@@ -70,8 +69,8 @@ proc cell_changed {inst} {
   return [expr {![dict exists $before $name] || [dict get $before $name] ne [cell_footprint $inst]}]
 }
 
-# Setup by flavor first, since it reroutes nothing. Rerouting the resizer's 3,547 nets on r13 took
-# the detailed router as long as a full route (41,851 violations after its first iteration).
+# Setup is fixed by flavor swaps first, since they reroute nothing. Rerouting the resizer's 3,547
+# nets on r13 took as long as a full route (41,851 violations after the first iteration).
 source flow/scripts/eco_vt.tcl
 
 # The swaps leave the resizer's parasitics in a state that it refuses (EST-0104), so they are read
@@ -93,11 +92,10 @@ foreach corner {slow fast} {
 puts $handle [format "hold worst slack %.1f ps at FF over %s" $eco_hold_after [join $eco_hold_modes /]]
 close $handle
 
-# The resizer's changes need detailed routing, which took longer than a build can give it: r14's
-# 1,732 rerouted nets left 15,330 violations after the first of the router's iterations (21 min), and
-# r13's 3,547 as many as a full route. After the flavor swaps the ECO therefore adds only hold
-# buffers, on the few endpoints left (r14: 9 over the hold modes at FF). With eco_resize set to 1 the
-# resizer repairs slew, load and setup as well.
+# After the flavor swaps only hold buffers are added, on the few endpoints left (r14: 9 over the hold
+# modes at FF), because the resizer's wider changes need more detailed routing than a build allows
+# (r14: 1,732 rerouted nets left 15,330 violations after the first iteration, in 21 min). Setting
+# eco_resize to 1 also repairs slew, load and setup.
 set eco_resize 0
 if {!$eco_resize} {
   foreach mode $eco_hold_modes {
@@ -115,12 +113,9 @@ if {!$eco_resize} {
   }
   close $handle
 } else {
-  # Resizer for the rest, setup last to see the hold buffers. Pin swaps would change a net's pins
-  # without moving a cell, so they are left out. The margins of the earlier stages stood for the
-  # difference between estimated and extracted wires; here the wires are extracted, and every change
-  # costs detailed routing (r14: 1,732 nets left 15,330 violations after the first iteration). Slew
-  # and load are repaired to the limits themselves, and hold with a margin of 5 ps for the changed nets'
-  # placement estimate.
+  # Setup is repaired last so that it sees the hold buffers, and without pin swaps, which change a
+  # net's pins without moving a cell. The wires are already extracted, so slew and load are repaired
+  # to the limits themselves, and hold keeps 5 ps for the changed nets' placement estimate.
   set eco_hold_margin 5
   repair_design
   repair_timing -setup -repair_tns 100 -skip_pin_swap
@@ -209,10 +204,9 @@ if {[dict size $nets]} {
   global_route -congestion_report_file $out/reports/congestion_eco.rpt {*}$global_route_args
 
   # The router can stop on a pin without an access point (DRT-1231), even on a cell that the ECO did
-  # not touch (r11, r13, r14, r15). That pin's net then loses its wires and routing starts again, at
-  # most four times. Only the pin's own net is stripped: r15's retry stripped all of the cell's nets,
-  # its clock and scan enable among them, and left 715 violations after the first iteration. Cells
-  # are looked up by the escaped name that the database keeps.
+  # not touch (r11, r13, r14, r15). Only that pin's net is then stripped and routed again, at most four
+  # times. Stripping all of the cell's nets, clock and scan enable included, left 715 violations after
+  # the first iteration on r15. Cells are looked up by the escaped name that the database keeps.
   if {![info exists detailed_route_args]} {
     set detailed_route_args {}
   }

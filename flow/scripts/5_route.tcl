@@ -15,7 +15,7 @@ if {![info exists global_route_args]} {
   set global_route_args {}
 }
 
-# a level's own routing setup (layer adjustments, blockages), from a script named in its configuration
+# level-specific routing setup (layer adjustments, blockages)
 if {[info exists route_setup_script]} {
   source $route_setup_script
 }
@@ -43,12 +43,11 @@ foreach corner {slow fast} {
 }
 close $handle
 
-# repair on the global routes, where the placement's estimate was too kind: slew and load first,
-# since a net that the router detours can leave a driver far over its limits.
-# The global routes' parasitics are read back from a file for each corner, so that the resizer
-# estimates only the nets that it changes, from placement. With the global routes as its source it
-# reroutes each change at once, and with overflow left that took over half an hour for repair_design
-# alone on the top (r11).
+# Repair on the global routes, slew and load first, since a net that the router detours can leave
+# its driver far over its limits. The global routes' parasitics are read back from files, so that the
+# resizer estimates only the nets it changes from placement. With the global routes as its source it
+# reroutes each change at once, and with overflow left repair_design alone took over half an hour on
+# the top (r11).
 if {[info exists route_repair] && $route_repair} {
   estimate_parasitics -global_routing -spef_file $out/5_grt.spef
   estimate_parasitics -placement

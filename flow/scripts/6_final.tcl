@@ -1,6 +1,6 @@
 source flow/scripts/load.tcl
 read_physical
-# the routed database, or the timing ECO's where a level's configuration names it
+# routed database, or the ECO's where configured
 if {![info exists final_source]} {
   set final_source 5_route
 }

@@ -1,6 +1,3 @@
-# The flavors of a cell share footprint and pins, so a swap to SLVT on a failing path needs no new
-# routing. Registers and clock gates keep their cells.
-
 set eco_vt_fast SL
 
 proc eco_vt_master {inst} {
@@ -16,6 +13,8 @@ proc eco_vt_master {inst} {
   return $lib_cell
 }
 
+# Cells on failing setup paths go to SLVT, which keeps footprint and pins and needs no new routing.
+# Registers and clock gates keep their cells.
 set eco_vt_swaps 0
 for {set round 1} {$round <= 6} {incr round} {
   set paths [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100000 \

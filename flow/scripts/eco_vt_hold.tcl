@@ -1,7 +1,3 @@
-# Hold by flavor: the cells on paths missing hold at FF, launching registers included, go from LVT
-# or SLVT to RVT where setup keeps some room at their pins. Like the setup swaps this changes no
-# footprint and needs no new routing. Each hold mode is read in turn; setup is judged in func.
-
 set eco_hold_setup_room 25.0
 
 proc eco_vt_slower {inst} {
@@ -38,6 +34,9 @@ proc eco_hold_worst {} {
   return $worst
 }
 
+# Cells on paths missing hold at FF in any hold mode, launching registers included, go from LVT or
+# SLVT to RVT where setup in func keeps some room at their pins. The footprint stays, so no net is
+# rerouted.
 set eco_hold_modes [lsort -unique [concat func [expr {[info exists hold_modes] ? $hold_modes : {}}]]]
 set eco_vt_hold_swaps 0
 for {set round 1} {$round <= 3} {incr round} {

@@ -4,8 +4,8 @@ read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 
-# The flow's arrival helper picks the reference registers here exactly as it does when the flow
-# reads its constraints, so the fixed delays written below reproduce the flow's timing.
+# at_mean_arrival picks the reference registers here as it does when the flow reads its
+# constraints, so the fixed delays written below reproduce the flow's timing.
 set helper /opt/signoff/sdc.tcl
 source $helper
 set flow_sdc $sdc_file
@@ -82,7 +82,7 @@ proc record_constraint {line command args} {
 }
 
 # The constraints read so far are those under which the flow measures the arrival, so they go to the
-# timing engine before the helper is asked.
+# timing engine before at_mean_arrival is called.
 proc reference {mode clock} {
   global records references applied work design corner sdc_file
   if {!$applied} {

@@ -290,16 +290,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   incr first $length
   set port_index [expr {$first_chain + $chain}]
 
-  # The scan ports are timed in one clock, so a chain that would start or end in another clock's
-  # flop is rotated to start and end in that clock: where it ended in a cfg_clk register (r11), the
-  # path to its scan output was an undeclared crossing, and the ports at such ends had their hold
-  # checks cut by the false paths between the clocks.
+  # The scan ports are timed in one clock, so each chain is rotated to start and end in that clock.
+  # A chain that ended in a cfg_clk register (r11) made an undeclared crossing to its scan output, and
+  # the false paths between the clocks cut the hold checks of the ports at such ends.
   if {[info exists scan_out_clock]} {
     set members [end_in_clock $members $scan_out_clock $port_index]
   }
 
-  # A synchronizer's first stage may feed only the next flop of its own clock branch: a lockup latch,
-  # a scan multiplexer or the scan output buffer after it would be a second fanout to the crossing
+  # A synchronizer's first stage may feed only the next flop of its own clock branch, because a lockup
+  # latch, scan multiplexer or scan output buffer after it would be a second fanout to the crossing
   # check. Such a flop trades places with its predecessor.
   if {[info exists scan_not_last]} {
     set members [settle_first_stages $members $port_index]

@@ -1,7 +1,3 @@
-# The tree builder can leave a buffer of a small gated tree at its branch point, far from its
-# registers (r13: 163 um, 218.7 ps of clock slew at TT). Such a buffer moves to the registers'
-# median, which trades leaf wire for input wire and keeps the arrival close.
-
 set leaf_reach_um 50.0
 set leaf_dbu [$block getDbUnitsPerMicron]
 
@@ -10,6 +6,9 @@ proc leaf_median {values} {
   return [lindex $values [expr {[llength $values] / 2}]]
 }
 
+# The tree builder can leave a small gated tree's buffer at its branch point, far from its registers
+# (r13: 163 um and 218.7 ps of clock slew at TT). Such a buffer moves to its registers' median, which
+# trades leaf wire for input wire and keeps the arrival close.
 set leaf_moved {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue

@@ -1,11 +1,3 @@
-# Hold repair that repair_timing leaves at the top, sourced by the clock-tree stage after its hold
-# repair in each mode. repair_timing gives up on a short path from an input port into the first
-# stage of a synchronizer (RSZ-0064, cfg_rst_n into u_rst_cfg.meta_q in shift and capture), and
-# legalization and the last setup repair take a few ps from others (rst_n into u_rst_clk.meta_q,
-# -1.1 ps in capture at FF, r10). So each endpoint under hold_fix_floor gets delay buffers in front
-# of its pin, one at a time, until it meets the hold margin or has hold_fix_limit buffers. Every
-# insertion is logged.
-
 if {![info exists hold_fix_buffer]} {
   set hold_fix_buffer BUFx2_ASAP7_75t_L
 }
@@ -30,7 +22,11 @@ proc hold_fix_slack {pin} {
   return [get_property $path slack]
 }
 
-# Only endpoints under the floor are taken, each is then buffered up to the margin.
+# Each endpoint under hold_fix_floor gets delay buffers in front of its pin, one at a time, until it
+# meets the hold margin or has hold_fix_limit buffers. repair_timing gives up on a short path from an
+# input port into a synchronizer's first stage (RSZ-0064, cfg_rst_n into u_rst_cfg.meta_q in shift
+# and capture), and legalization and the last setup repair take a few ps from others (r10: rst_n
+# into u_rst_clk.meta_q at -1.1 ps in capture at FF).
 set hold_fix_count 0
 set hold_fix_pins {}
 set hold_fix_counts [dict create]

@@ -12,12 +12,10 @@ set block [ord::get_db_block]
 # global placement
 global_placement -density 0.6 -timing_driven -routability_driven
 
-# Registers stay out of the channels and off the inner lanes. r14's placement left five spine
-# registers in the channel beside u_lane0's pins, whose clock then crossed u_lane1 through its M6
-# bands: the leaf net arrived 85 ps after the spine's registers at FF, failed hold by 45.1 ps on the
-# routes and left 74 of the 102 routing violations. Each register found there after global placement
-# or after legalization goes to the spine's edge at its own height; its data wire crosses the inner
-# lane either way.
+# Registers found in a channel or on an inner lane move to the spine's edge at their own height, since
+# their data wire crosses the inner lane either way. On r14 five spine registers in the channel beside
+# u_lane0's pins had a leaf clock across u_lane1's M6 bands, which arrived 85 ps late at FF, failed
+# hold by 45.1 ps on the routes and left 74 of the 102 routing violations.
 proc registers_to_spine {} {
   global block
   set moved 0
@@ -87,9 +85,8 @@ source flow/scripts/scan_stitch.tcl
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */[join $tie_low /]] 0]
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */[join $tie_high /]] 0]
 
-# Every mode holds scan_en and scan_mode by case analysis, so repair would skip their nets and
-# leave scan_en driving every scan flop and clock gate unbuffered. The case is lifted for
-# electrical repair alone.
+# The case on scan_en and scan_mode is lifted for electrical repair alone. Repair skips a net held by
+# case analysis, which would leave scan_en driving the scan flops and clock gates unbuffered.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
@@ -110,7 +107,7 @@ repair_design
 read_constraints func
 detailed_placement -max_displacement $max_displacement
 
-# none may have come back with repair and legalization
+# registers brought back by repair and legalization
 set moved [registers_to_spine]
 if {$moved} {
   puts "place: $moved registers moved from the channels again"

@@ -1,6 +1,3 @@
-# Clock arrival at the registers on the paths of the ports timed in clk against the mean of all registers, at
-# both corners, so that port-register skew is seen at every stage before sign-off.
-
 source flow/scripts/top_port_registers.tcl
 set names [port_registers]
 set all [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]

@@ -1,16 +1,12 @@
-# The top's routing setup, sourced by the route stage before global routing.
-#
-# Over an inner lane the only horizontal layer open to the top is M6, in the lane's two reserved
-# bands, which carry the outer lane's buses (about 230 nets a band, on about 380 tracks). On the global
-# routes the bands' gcells are nearly full (7 to 9 of 9 tracks in use, r11), so M6 keeps its full
-# capacity.
+# M6 keeps its full capacity, because over an inner lane it is the only horizontal layer open to the
+# top. The lane's two reserved bands carry the outer lane's buses, about 230 nets a band on about 380
+# tracks, and their gcells are nearly full on the global routes (r11: 7 to 9 of 9 tracks in use).
 set_global_routing_layer_adjustment M6 0
 
-# The lane's abstract keeps its M6 supply pins clear of its obstructions by one track pitch, so that
-# the top's M7 vias onto them touch no obstruction. The routers counted the tracks in those slits
-# outside the bands as free, and a net that crossed an inner lane through them shorted to the lane's
-# straps (r11, lane_bist_done[0] over u_lane1). Each slit, from the pin's edge to the obstruction, is
-# blocked here at the top. A database that already has them (the timing ECO's) gets none twice.
+# The lane's abstract leaves one M6 track between its supply pins and its obstructions for the top's
+# M7 vias. The routers took those slits for free tracks, and a net crossing an inner lane through one
+# shorted to its straps (r11: lane_bist_done[0] over u_lane1), so each slit is blocked here. Slits
+# already blocked (on the ECO database) are skipped.
 set m6 [[ord::get_db_tech] findLayer M6]
 set m6_pitch [$m6 getPitch]
 set existing [dict create]
@@ -52,9 +48,9 @@ foreach inst [$block getInsts] {
 }
 puts "route setup: $slits M6 slits beside the lanes' supply pins blocked"
 
-# The spine's middle column, between staging macros B and C, holds the compactor, which connects
-# to both halves at every height, and over the macros beside it only M6 runs east to west. Its
-# gcells keep their full capacity on M2 to M5 (r10).
+# Full capacity on M2 to M5 in the spine's middle column between staging macros B and C (r10). The
+# compactor there connects to both halves at every height, and over the macros beside it only M6
+# runs east to west.
 set dbu [$block getDbUnitsPerMicron]
 set middle_west [[[$block findInst {u_staging.g_macro\[1\].u_sram.u_mem}] getBBox] xMax]
 set middle_east [[[$block findInst {u_staging.g_macro\[2\].u_sram.u_mem}] getBBox] xMin]
@@ -66,9 +62,9 @@ foreach layer {M2 M3 M4 M5} {
 }
 puts "route setup: full capacity on M2 to M5 in the middle column $middle_region"
 
-# With overflow left the global router takes the non-default rules off the clock nets one at a
-# time, restarting its extra iterations each time (about 25 nets an hour on the top). The clock
-# nets are routed at default width and spacing from the start.
+# Clock nets are routed at default width and spacing. With overflow left, the global router takes the
+# non-default rules off one net at a time and restarts its extra iterations each time (about 25 nets
+# an hour on the top).
 set ndr_nets 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -78,12 +74,11 @@ foreach net [$block getNets] {
 }
 puts "route setup: non-default rules taken off $ndr_nets nets"
 
-# The clocks are read before global routing, so that the router finds the clock nets and routes
-# them first on the clock layers. Without them it took the tree's nets for signals (GRT-0019, 0 clock
-# nets), and a leaf net detoured round the congestion gave 122 ps on one buffer and -75.9 ps of hold at
-# FF on the global routes (r10).
+# The clocks are read before global routing, so that the router routes the clock nets first on the
+# clock layers. Without them it took the tree's nets for signals (r10: GRT-0019, 0 clock nets), and a
+# detoured leaf net gave 122 ps on one buffer and -75.9 ps of hold at FF on the global routes.
 read_constraints func
 
-# The global router's overflow over the bands is its own model's, so routing goes on with it and
-# the detailed router, which sees every track, settles it; the overflow is reported either way.
+# Routing goes on with overflow over the bands, because that overflow is the global router's own
+# model. The detailed router sees every track and settles it, and the overflow is reported anyway.
 set global_route_args {-allow_congestion -congestion_iterations 10}

@@ -1,13 +1,11 @@
-# Sourced by top_tree_balance.tcl in the clock-tree stage, after the gates and leaves have moved to
-# their taps. A register can still come far before the register mean where the tree builder hung it
-# on a net of an upper level (r16's first tree: stage_bist_rdata[535] and five more on a wire buffer
-# below the second level of a capture gate's tree, 115 ps before the mean at SS against the 50 ps
-# allowed for port registers), or where no tap within reach is late enough for its gate. Each round,
-# the early registers on one clock net get a delay buffer of their own in front of their clock pins,
-# until none is more than 30 ps early at the slow corner. Up to r16 only port registers were padded.
-# Late ones are left, since only an earlier tap would serve them, and the taps' step has taken those.
 set pad_master [[ord::get_db] findMaster $macro_clock_buffer]
 set pad_count 0
+
+# Registers more than 30 ps before the register mean at SS get a delay buffer per clock net, round
+# by round. They remain after the tap step where the tree builder hung them on an upper-level net
+# (r16: stage_bist_rdata[535] and five more 115 ps early at SS, against 50 ps allowed for port
+# registers) or where no tap in reach is late enough for their gate. Late registers are left to the
+# tap step.
 for {set round 1} {$round <= 5} {incr round} {
   estimate_parasitics -placement
   set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]

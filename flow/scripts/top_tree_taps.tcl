@@ -1,13 +1,3 @@
-# Sourced by top_tree_balance.tcl in the clock-tree stage, after the clock leaves have moved. The tree
-# builder hangs the clock gates on a tree of their own and repairs long nets with wire buffers, so the
-# registers spread round their mean. On r16's tree at SS the compactor window's gated words came 75 to
-# 95 ps before the mean, the output slice's skid words 65 to 72 ps after it, and whole ungated leaves
-# up to 58 ps after it; r16's worst routed setup (a window word clocked 156 ps before its launch) and
-# hold (a pack register behind a late branch) came from that spread. The step up to r16 moved only the
-# gates of port registers. Each clock gate, and each buffer whose net drives registers alone, is now
-# moved to the tap of the ungated tree that brings the mean of its registers to the mean of all
-# registers at the slow corner. Only what hangs on the ungated tree moves, and only onto it.
-
 proc gate_slow_arrival {iterm} {
   set pin [get_pins [$iterm getName]]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -59,8 +49,8 @@ proc leaf_above {iterm} {
   return [$inst findITerm A]
 }
 
-# whether a net hangs below an instance, through buffers, so that hanging that instance on it would
-# close a loop (a first version hung two leaf buffers on each other's nets in one round)
+# whether a net hangs below an instance, through buffers, so that hanging the instance on it would
+# close a loop
 proc hangs_below {net inst} {
   for {set step 0} {$step < 60 && $net ne "NULL"} {incr step} {
     set driver [clock_net_driver $net]
@@ -90,9 +80,9 @@ proc drives_registers {net} {
   return 0
 }
 
-# Buffer nets of the ungated tree, from the clock port down to the first gate or register, each with
-# whether it drives registers. Such a net is a tap for gates alone: leaves hung on each other's nets in
-# a first version of this step and made a chain of eight, 313 ps late at its end.
+# Buffer nets of the ungated tree, from the clock port down to the first gate or register, each
+# flagged when it drives registers. Such a net is a tap for gates only, because leaf buffers hung on
+# each other's nets made a chain of eight, 313 ps late at its end, in an earlier version of this step.
 proc gate_taps {} {
   set taps {}
   set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
@@ -114,9 +104,11 @@ proc gate_taps {} {
   return $taps
 }
 
-# A gate moves when its registers' mean is more than 6 ps off, a leaf buffer when more than 15 ps, so
-# that the tree builder's balanced leaves stay where they are. A tap takes at most two new loads a
-# round and lies within 60 um.
+# Each clock gate, and each buffer whose net drives registers alone, moves to the ungated tree's tap
+# that brings its registers' mean to the mean of all registers at SS. The tree builder's spread gave
+# r16's worst routed setup and hold (window words 75 to 95 ps early, skid words 65 to 72 ps late).
+# A gate moves when more than 6 ps off and a leaf buffer when more than 15 ps, so that balanced
+# leaves stay. A tap takes at most two new loads a round and lies within 60 um.
 set gate_dbu [[ord::get_db_block] getDbUnitsPerMicron]
 for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement

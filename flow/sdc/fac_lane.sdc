@@ -21,9 +21,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # scan enable is high only while shifting, and then opens every clock gate and selects every scan input
 # In shift the case goes on the scan flops' SE pins alone, because a clock gate's SE pin held at 1
 # disables the gate's rising CLK to GCLK arc in OpenSTA, which left the flops behind the gate with no
-# timed shift path (4,306 of 5,202 scan inputs in the lane, r13). The flops are found by name, which
-# misses the few that synthesis renamed (3 in the lane); both their inputs are then timed. A netlist
-# before the scan swap takes the case on the port.
+# timed shift path (4,306 of 5,202 scan inputs in the lane, r13). The few flops that synthesis renamed
+# (3 in the lane) escape the name match and have both inputs timed. A netlist before the scan swap
+# takes the case on the port.
 set scan_enables [get_pins -quiet -hierarchical *_reg/SE]
 if {$mode eq "shift" && [llength $scan_enables]} {
   set_case_analysis 1 $scan_enables

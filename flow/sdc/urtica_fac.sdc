@@ -39,9 +39,9 @@ set_case_analysis [expr {$functional ? 0 : 1}] [get_ports scan_mode]
 # scan_en is high only while shifting, and then opens every clock gate and selects every scan input
 # In shift the case goes on the scan flops' SE pins alone, because a clock gate's SE pin held at 1
 # disables the gate's rising CLK to GCLK arc in OpenSTA, which left the flops behind the gate with no
-# timed shift path (4,306 of 5,202 scan inputs in the lane, r13). The flops are found by name, which
-# misses the few that synthesis renamed (3 in the lane); both their inputs are then timed. A netlist
-# before the scan swap takes the case on the port.
+# timed shift path (4,306 of 5,202 scan inputs in the lane, r13). The few flops that synthesis renamed
+# (3 in the lane) escape the name match and have both inputs timed. A netlist before the scan swap
+# takes the case on the port.
 set scan_enables [get_pins -quiet -hierarchical *_reg/SE]
 if {$mode eq "shift" && [llength $scan_enables]} {
   set_case_analysis 1 $scan_enables
@@ -130,8 +130,8 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # resets
 if {$functional} {
   # rst_n is asynchronous at the pin and reaches only the first stages of its synchronizers in clk and
-  # cfg_clk, so it gets a bound instead of a budget; the zero input delay only names its clock, since
-  # the bound counts from the pin
+  # cfg_clk, so it gets a bound from the pin instead of a budget. The zero input delay only names its
+  # clock.
   set_input_delay {*}$core 0 [get_ports rst_n]
   set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
   # no hold check on the asynchronous rst_n, which the synchronizers sample at any time

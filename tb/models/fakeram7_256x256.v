@@ -1,4 +1,4 @@
-// plain-write model with the kit macro's pins; read data is X after a cycle without a read
+// plain-write model with the PDK macro pins
 module fakeram7_256x256 (
   output reg  [255:0] rd_out,
   input       [7:0]  addr_in,
@@ -17,6 +17,7 @@ module fakeram7_256x256 (
       end
       rd_out <= mem[addr_in];
     end else begin
+      // read data lasts one cycle, as at the macro
       rd_out <= 256'bx;
     end
   end

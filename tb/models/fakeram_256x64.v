@@ -1,7 +1,7 @@
-// stuck cells placed by a bench
-// A cell is named by its macro's instance, an entry and a bit, and always reads its stuck value. The
-// instance is given as names that must appear in that order in the path, because a netlist may
-// rename the levels that were flattened. With the list empty the model is a plain memory.
+// stuck cells placed by the testbench
+// A cell is named by the instance of its macro, an entry and a bit, and always reads its stuck
+// value. The instance is given as names that must appear in that order in the path, because a
+// netlist may rename the levels that were flattened. With the list empty the model is a plain memory.
 package fakeram_fault;
   string place[$];
   int    entry[$];
@@ -31,7 +31,7 @@ package fakeram_fault;
   endfunction
 endpackage
 
-// plain-write model with the kit macro's pins; read data is X after a cycle without a read
+// plain-write model with the PDK macro pins
 module fakeram_256x64 (
   output reg  [63:0] rd_out,
   input       [7:0]  addr_in,
@@ -59,6 +59,7 @@ module fakeram_256x64 (
       end
       rd_out <= word;
     end else begin
+      // read data lasts one cycle, as at the macro
       rd_out <= 64'bx;
     end
   end

@@ -11,7 +11,7 @@ module fac_lane_scan_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
-  // one word a chain: bit 15 is the chain's inversion, bits 14:0 its flop count
+  // one word per chain, inversion in bit 15 and flop count in bits 14:0
   logic [15:0]       chain_table [CHAINS];
   logic [CHAINS-1:0] applied [$];
   int                checks [CHAINS];
@@ -74,7 +74,7 @@ module fac_lane_scan_tb;
       errors[c] = 0;
     end
 
-    // random bits enter on the falling edge, and every chain's output is compared once it is full
+    // random bits enter on the falling edge, and each chain output is compared once the chain is full
     cycles = 3 * longest;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);

@@ -1,5 +1,3 @@
-// The lane is a hardened block at the top, so its chains are left unchecked here and its
-// scan outputs are X. The lane's own flush covers them.
 module fac_lane
   import fac_pkg::*;
 (
@@ -42,6 +40,9 @@ module fac_lane
   assign out_north = 'x;
   assign bist_done = 1'bx;
   assign bist_fail = 'x;
+
+  // The lane is a hardened block at the top, so its chains are left to the lane flush and not
+  // checked here.
   assign scan_out = 'x;
 
 endmodule

@@ -16,7 +16,7 @@ module urtica_fac_capture_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
-  // one word a shift cycle, bit c for scan port c
+  // one word per shift cycle, bit c for scan port c
   logic [CHAINS-1:0] load_words [MAX_CYCLES];
   logic [CHAINS-1:0] expect_words [MAX_CYCLES];
   logic [CHAINS-1:0] care_words [MAX_CYCLES];
@@ -86,7 +86,7 @@ module urtica_fac_capture_tb;
       shift_edge();
     end
 
-    // capture: one pulse on the selected clock ports, the others held low
+    // capture pulse on the selected clock ports, the others held low
     scan_en = 1'b0;
     #(CAPTURE_PERIOD);
     {jtag_tck, cfg_clk, clk} = 3'(pulse);

@@ -13,7 +13,7 @@ module urtica_fac_scan_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
-  // one word a scan port: bit 15 is the chain's inversion, bits 14:0 its flop count, zero if unchecked
+  // one word per scan port, inversion in bit 15 and flop count in bits 14:0, zero if unchecked
   logic [15:0]       chain_table [CHAINS];
   logic [CHAINS-1:0] applied [$];
   int                checks [CHAINS];

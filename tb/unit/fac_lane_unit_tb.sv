@@ -257,7 +257,7 @@ module fac_lane_unit_tb;
         residuals.push_back(fold(residual));
       end
 
-      // a first-row quad gets a junk forwarded value, which the lane must ignore
+      // a first-row quad gets a random forwarded value, which the lane must ignore
       it.northwest = (r == 0) ? $urandom : northwest[0];
       it.north3 = north[3];
       it.row_start = (p == 0);
@@ -345,7 +345,7 @@ module fac_lane_unit_tb;
     end
   endtask
 
-  // idle values, with junk where the lane must not look
+  // idle values, random where the lane must not look
   task automatic drive_idle();
     in_valid = 1'b0;
     in_close = 1'b0;

@@ -1,9 +1,10 @@
 #!/bin/sh
-# usage: tb/unit/run.sh [bench ...]   (from the repository root, SIM=icarus for four-state runs)
-# The clock gate cell model is not part of the repository; ICG_MODEL names a behavioural one.
+# unit testbenches, run from the repository root
 set -e
 
+# The clock gate cell model is not part of the repository, so ICG_MODEL names a behavioural one.
 ICG_MODEL=${ICG_MODEL:-build/ctrl_rtl/icg_model.sv}
+# SIM=icarus for four-state runs
 SIM=${SIM:-verilator}
 OUT=${OUT:-build/ctrl_rtl/$SIM}
 BENCHES=${*:-"tb_fac_tap tb_fac_regs tb_fac_mode_ctrl tb_fac_lane_bist tb_fac_spine_bist"}

@@ -190,9 +190,9 @@ module tb_fac_lane_bist;
     endcase
   end
 
-  // Every word is visited once by each connectivity step. Bit i of the pattern must be the
-  // parity of the address under a mask of its own, the masks must include every single address
-  // bit, and the second write must be the complement of the first.
+  // Each connectivity step visits every word once. Bit i of the pattern must be the address
+  // parity under a distinct mask, the masks must include each single address bit, and the second
+  // write must be the complement of the first.
   task automatic check_pattern(input string name);
     logic [8:0] masks[128];
     logic [8:0] single_bits;

@@ -31,7 +31,7 @@ module tb_fac_mode_ctrl;
     .idle(idle)
   );
 
-  // engine model: busy from the cycle after start for a fixed run
+  // engine model, busy for a fixed run from the cycle after start
   int run_left = 0;
   int starts = 0;
 
@@ -119,7 +119,7 @@ module tb_fac_mode_ctrl;
     wait_cycles(210);
     check(!bist_busy && idle, "idle again after BIST");
 
-    // enable
+    // enable with one geometry load
     ctrl_enable = 1'b1;
     wait_cycles(10);
     check(enable_eff && !idle && loads == 1, $sformatf("enabled with one geometry load (%0d, %b)", loads, enable_eff));
@@ -131,7 +131,7 @@ module tb_fac_mode_ctrl;
     wait_cycles(10);
     check(starts == 1 && bist_refused && enable_eff, "request refused while enabled");
 
-    // disabled but not empty: refused, then idle only after the core drains
+    // disabled but not empty, refused and idle only once the core drains
     core_empty = 1'b0;
     ctrl_enable = 1'b0;
     wait_cycles(10);
@@ -153,7 +153,7 @@ module tb_fac_mode_ctrl;
     check(starts == 2 && !bist_refused, "accepted request clears the refusal");
     wait_cycles(210);
 
-    // request and ENABLE rise together: BIST wins, the enable follows the run
+    // request and ENABLE rising together, BIST first and the enable after the run
     bist_request = 1'b0;
     wait_cycles(10);
     @(posedge clk);
@@ -165,7 +165,7 @@ module tb_fac_mode_ctrl;
     wait_cycles(210);
     check(enable_eff && loads == 2, "enable follows the BIST run with a geometry load");
 
-    // core reset alone: the enable is seen again and the geometry loaded again
+    // core reset alone, enable seen and geometry loaded again
     rst_n = 1'b0;
     wait_cycles(5);
     check(!enable_eff && !idle, "reset clears enable_eff and idle");

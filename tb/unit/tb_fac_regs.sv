@@ -287,7 +287,7 @@ module tb_fac_regs;
     expect_read(8'h18, 32'hffff_fff0, "LEN_IN kept by an empty read");
     check(freed == 3, $sformatf("core side freed %0d entries", freed));
 
-    // back-to-back reads: each read frees one entry even before the core side has answered
+    // back-to-back reads, each freeing one entry even before the core side has answered
     for (int i = 0; i < 6; i++) begin
       entries.push_back({32'(100 + i), 32'(i)});
     end

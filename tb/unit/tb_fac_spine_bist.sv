@@ -237,7 +237,7 @@ module tb_fac_spine_bist;
     end
   end
 
-  // bit i of the staging pattern must be the parity of the address under a mask of its own
+  // bit i of the staging pattern must be the address parity under a distinct mask
   task automatic check_pattern(input string name);
     logic [8:0] masks[512];
     logic       seen[512];

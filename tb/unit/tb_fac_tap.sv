@@ -48,7 +48,7 @@ module tb_fac_tap;
     end
   end
 
-  // one tck cycle of 40 ns: inputs change after the falling edge, tdo is read at the rising edge
+  // one tck cycle of 40 ns, inputs changed after the falling edge and tdo read at the rising edge
   task automatic clock(input logic tms_value, input logic tdi_value, output logic tdo_value);
     tms = tms_value;
     tdi = tdi_value;
@@ -101,8 +101,7 @@ module tb_fac_tap;
   end
 
   initial begin
-    // power-up from random flop values with tck stopped: trst alone must reset the state,
-    // instruction and start flop
+    // power-up with random flops and tck stopped, trst alone resetting state, instruction and start flop
     #1;
     trst_n = 1'b0;
     #5;
@@ -124,7 +123,7 @@ module tb_fac_tap;
     load_ir(4'b1111, captured);
     check(captured == 4'b0001, $sformatf("IR capture shifts out %b", captured));
 
-    // BYPASS: one stage, captured as 0
+    // BYPASS, one stage captured as 0
     shift(1'b0, 9, 64'h0b5, out);
     check(out[8:0] == {8'hb5, 1'b0}, $sformatf("BYPASS delays by one bit: %h", out[8:0]));
 
@@ -133,7 +132,7 @@ module tb_fac_tap;
     shift(1'b0, 9, 64'h1a3, out);
     check(out[8:0] == {8'ha3, 1'b0}, "unused code 0101 behaves as BYPASS");
 
-    // BIST_CTRL: Update-DR sets the start flop, which is captured back
+    // BIST_CTRL update sets the start flop, which is captured back
     load_ir(4'b1000, captured);
     shift(1'b0, 1, 64'd1, out);
     check(bist_start === 1'b1, "BIST_CTRL update sets the start level");
@@ -143,7 +142,7 @@ module tb_fac_tap;
     shift(1'b0, 1, 64'd0, out);
     check(bist_start === 1'b0, "BIST_CTRL update clears the start level");
 
-    // BIST_STATUS: per-macro bits only while done is seen
+    // BIST_STATUS with per-macro bits only while done is seen
     pattern = 42'h2a5_c3c3_9669;
     bist_macro_status = pattern;
     bist_busy = 1'b1;
@@ -161,7 +160,7 @@ module tb_fac_tap;
     check(out[STATUS_BITS-1:0] == {pattern, 3'b001},
           $sformatf("BIST_STATUS after done: %h", out[STATUS_BITS-1:0]));
 
-    // the instruction holds across Run-Test/Idle and the data register shifts its own length
+    // the instruction holds across Run-Test/Idle and the data register is STATUS_BITS long
     shift(1'b0, STATUS_BITS + 4, 64'hd, out);
     check(out[STATUS_BITS +: 4] == 4'hd, "BIST_STATUS register is 45 bits long");
 
