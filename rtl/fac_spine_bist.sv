@@ -6,8 +6,10 @@ module fac_spine_bist
   input  logic                  scan_en,
   input  logic                  start,
 
-  // run state and results
+  // run state and results, with copies of busy for the macros' port selects
   output logic                  busy,
+  output logic [3:0]            stage_select,
+  output logic                  table_select,
   output logic                  done,
   output logic [2*MACROS-1:0]   macro_status,
 
@@ -198,6 +200,30 @@ module fac_spine_bist
   end
 
   assign busy = busy_q;
+
+  // busy copies, one for each staging macro and one for the length table
+  // A single register selected the BIST side of every macro port through a buffer tree of about
+  // 400 ps in r20. Each copy holds its own value, so synthesis keeps the copies apart.
+  logic [4:0] select_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_q <= '0;
+    end else begin
+      for (int m = 0; m < 5; m++) begin
+        select_q[m] <= start | (select_q[m] & ~publish);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (select_q == {5{busy_q}}) else $error("busy copies differ");
+    end
+  end
+
+  assign stage_select = select_q[3:0];
+  assign table_select = select_q[4];
   assign done = done_q;
   assign macro_status = status_q;
   assign lane_start = lane_start_q;

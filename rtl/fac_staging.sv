@@ -24,7 +24,7 @@ module fac_staging
   input  logic                     out_ready,
 
   // memory BIST, macros A, B, C, D
-  input  logic                     bist_sel,
+  input  logic [3:0]               bist_sel,
   input  logic [3:0]               bist_ce,
   input  logic [3:0]               bist_we,
   input  logic [31:0]              bist_addr,
@@ -90,7 +90,7 @@ module fac_staging
       .we(pair_we[m/2]),
       .addr(pair_addr[m/2]),
       .wdata(beat_data[256*(m%2) +: 256]),
-      .bist_sel(bist_sel),
+      .bist_sel(bist_sel[m]),
       .bist_ce(bist_ce[m]),
       .bist_we(bist_we[m]),
       .bist_addr(bist_addr[8*m +: 8]),

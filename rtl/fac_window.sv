@@ -63,18 +63,52 @@ module fac_window
   assign newest_row = previous_row(row0);
 
   // head beat leaves when complete and the FIFO has room
-  logic [4:0]          head_count;
-  logic                head_last;
-  logic [ROW_BITS-1:0] head_data;
+  // The head row is kept in one copy for each pair of words. A single register selected all 512 beat
+  // bits through a buffer tree of about 300 ps, the worst path into the staging SRAMs in r20. Each
+  // copy rotates its own value, so synthesis keeps the copies apart.
+  localparam int HEAD_COPIES = BEAT_WORDS / 2;
+  localparam int HEAD_BITS = ROW_BITS / HEAD_COPIES;
+
+  logic [HEAD_COPIES-1:0][ROWS-1:0] head_copy_q;
+  logic [4:0]                       head_count;
+  logic                             head_last;
+  logic [ROW_BITS-1:0]              head_data;
 
   always_comb begin
     head_count = '0;
     head_last = 1'b0;
-    head_data = '0;
     for (int r = 0; r < ROWS; r++) begin
-      head_count = head_count | (head_row_q[r] ? row_count_q[r] : 5'd0);
-      head_last = head_last | (head_row_q[r] & row_last_q[r]);
-      head_data = head_data | (head_row_q[r] ? row_data[r] : '0);
+      head_count = head_count | (head_copy_q[HEAD_COPIES-1][r] ? row_count_q[r] : 5'd0);
+      head_last = head_last | (head_copy_q[HEAD_COPIES-1][r] & row_last_q[r]);
+    end
+  end
+
+  for (genvar g = 0; g < HEAD_COPIES; g++) begin : g_head
+    logic [HEAD_BITS-1:0] head_slice;
+
+    always_comb begin
+      head_slice = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        head_slice = head_slice | (head_copy_q[g][r] ? row_data[r][HEAD_BITS*g +: HEAD_BITS] : '0);
+      end
+    end
+
+    assign head_data[HEAD_BITS*g +: HEAD_BITS] = head_slice;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_copy_q <= {HEAD_COPIES{ROWS'(1)}};
+    end else if (beat_valid) begin
+      for (int g = 0; g < HEAD_COPIES; g++) begin
+        head_copy_q[g] <= next_row(head_copy_q[g]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (head_copy_q == {HEAD_COPIES{head_row_q}}) else $error("head row copies differ");
     end
   end
 
@@ -188,11 +222,12 @@ module fac_window
     end
   end
 
-  // write column copies, one for each pair of columns
+  // write column copies, one for each column
   // Each copy adds the count to its own value, so synthesis keeps the copies apart and each is placed
-  // among the crossbar bits and word enables of its two columns. One register drove every select
-  // through a buffer tree of about 390 ps on r19's global routes.
-  localparam int COPIES = BEAT_WORDS / 2;
+  // among the crossbar bits and word enables of its column. A single register drove all selects
+  // through a buffer tree of about 390 ps in the r19 global routes, and a copy for each pair of
+  // columns still took two buffers of about 150 ps in r20.
+  localparam int COPIES = BEAT_WORDS;
   localparam int COPY_BITS = ROW_BITS / COPIES;
 
   logic [COPIES-1:0][3:0] column_copy_q;
@@ -263,8 +298,8 @@ module fac_window
       logic            secondary;
       logic [ROWS-1:0] primary_row;
       logic [ROWS-1:0] secondary_row;
-      index = 4'(c) - column_copy_q[c / 2];
-      below = 4'(c) < column_copy_q[c / 2];
+      index = 4'(c) - column_copy_q[c * COPIES / BEAT_WORDS];
+      below = 4'(c) < column_copy_q[c * COPIES / BEAT_WORDS];
       primary = {1'b0, index} < pack_count;
       secondary = {1'b1, index} < pack_count;
       primary_row = below ? row1 : row0;

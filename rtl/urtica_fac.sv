@@ -109,6 +109,8 @@ module urtica_fac
   logic bist_go;
   logic bist_refused;
   logic bist_busy;
+  logic [3:0] stage_bist_select;
+  logic table_bist_select;
   logic bist_done;
 
   fac_mode_ctrl u_mode (
@@ -160,6 +162,8 @@ module urtica_fac
     .scan_en(scan_en),
     .start(bist_go),
     .busy(bist_busy),
+    .stage_select(stage_bist_select),
+    .table_select(table_bist_select),
     .done(bist_done),
     .macro_status(macro_status),
     .lane_start(lane_bist_start),
@@ -448,7 +452,7 @@ module urtica_fac
     .out_keep(stage_keep),
     .out_last(stage_last),
     .out_ready(stage_ready),
-    .bist_sel(bist_busy),
+    .bist_sel(stage_bist_select),
     .bist_ce(stage_bist_ce),
     .bist_we(stage_bist_we),
     .bist_addr(stage_bist_addr),
@@ -486,7 +490,7 @@ module urtica_fac
     .len_put(len_put),
     .len_data(len_data),
     .len_free(len_free),
-    .bist_sel(bist_busy),
+    .bist_sel(table_bist_select),
     .bist_ce(table_bist_ce),
     .bist_we(table_bist_we),
     .bist_addr(table_bist_addr),
@@ -504,7 +508,7 @@ module urtica_fac
     end
   end
 
-  // the top's own chains are stitched by the flow
+  // top-level chains are stitched by the flow
   assign scan_out[SCAN_CHAINS-1:LANES*LANE_SCAN_CHAINS] = '0;
 
 endmodule

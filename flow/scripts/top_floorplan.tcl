@@ -11,7 +11,12 @@ source flow/scripts/scan_swap.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 remove_buffers
+
+# buffer_ports skips inputs held by case analysis, which left scan_en driving scan flops directly
+# (r15 sign-off, port_buffers), so the case is lifted while the ports are buffered
+unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs
+read_constraints func
 
 # blocks by master, cells by area
 set dbu [$block getDbUnitsPerMicron]
@@ -49,20 +54,12 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 
-# Die size. The lanes stand side by side at full core height, so the core is exactly one lane
-# tall, and its margin (2.16 um) is a multiple of the row height and of the M4 pitch, which puts
-# the lanes' pins on track. Each channel between two outer lanes is 11.664 um, the widest multiple
-# of 0.432 um (eight sites) within the 12 um limit. A staging pair faces a 10.8 um pin channel,
-# a 4.5 um pin-access strip for each macro and room between. The spine width is the larger of
-# two needs:
-#   row: A, pin channel, B, middle, C, pin channel, D, with a side band of at least 8.64 um for
-#     the lane pins on each side and a middle column wide enough for the length table and its
-#     pin channel
-#   area: the spine's cells at a density of 0.5, plus the macros with halos and pin channels,
-#     over one core height
-# The density of 0.5 leaves room for the hold buffers in front of the macro inputs, the clock
-# tree and timing repair. What the row leaves over goes half to the middle column, which holds
-# the compactor, and a quarter to each side band.
+# Die size. The core is exactly one lane tall, and its 2.16 um margin is a multiple of the row height
+# and the M4 pitch, which puts the lanes' pins on track. Each lane channel is the widest multiple of
+# 0.432 um (eight sites) within the 12 um limit. The spine is as wide as the larger of its macro row
+# (with side bands of at least 8.64 um for the lane pins) and its area at a cell density of 0.5, which
+# leaves room for hold buffers, the clock tree and repair. Half of what the row leaves over goes to
+# the middle column, which holds the compactor, and a quarter to each side band.
 set grid 0.432
 set core_margin 2.16
 set lane_channel [expr {floor(12.0 / $grid) * $grid}]
@@ -158,11 +155,9 @@ foreach inst $staging {
   $blockage setSoft
 }
 
-# Length table at mid-height of the middle column, pins facing west. Over a macro only M6 runs east
-# to west, so M2 and M4 cross the spine only in its north and south bands, above and below the
-# staging row. At either end of the middle column the table closed one of those two ways, and the
-# compactor there connects both ways: 2,371 of overflow at the south end, 1,800 at the north end. At
-# mid-height, beside B and C, it closes nothing that the staging row leaves open (672 in all, r10).
+# Length table at mid-height of the middle column, pins facing west. M2 and M4 cross the spine only
+# above and below the staging row, and a table at either end of the column closed one of those ways to
+# the compactor (r10: 2,371 of overflow at the south end, 1,800 at the north end, 672 at mid-height).
 set middle_llx [expr {$staging_x + 2 * $staging_width + $staging_channel}]
 set table_x [expr {($middle_llx + ($middle - $table_width + $macro_channel) / 2)}]
 set table_x [expr {round($table_x / $site_width) * $site_width}]
@@ -176,11 +171,9 @@ $blockage setSoft
 puts [format "floorplan: length table %s at (%.3f, %.3f) R0" [$length_table getName] \
   [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 
-# Pins on M5 along the north and south edges, spread evenly over a span. The stream words run
-# west to east in word order, so words 0 to 7 sit on the side of lanes 0 and 1. The scan ports of
-# a lane go over the space its pins face (its channel or a side band of the spine), inputs north
-# and outputs south like the lane's own pin bands. The spine's chains enter along the north edge
-# and leave along the south edge, half at each end of the spine.
+# Pins on M5 along the north and south edges, with stream words west to east in word order. A lane's
+# scan ports sit over the space its pins face, inputs north and outputs south like its own pin bands.
+# The spine's chains enter north and leave south, half at each end of the spine.
 proc place_row {pins low high edge} {
   global die_height
   set pitch 0.048
@@ -348,11 +341,9 @@ foreach obstruction $band_blocks {
   odb::dbObstruction_destroy $obstruction
 }
 
-# Feed points for sign-off, from bumps at a 50 um pitch centred on the die, VDD and VSS in a
-# checkerboard, as many rows and columns as the die holds at that pitch (three rows of twelve).
-# Each bump is a 16 um pad over the M9 straps of its own net, so the supply pin under it is the
-# piece of each such strap that the pad covers. With one 1.6 um square a strap and two rows the
-# drop was 4.41% (r11), most of it in spreading from the small feed points through the thin M9.
+# Sign-off feed points from bumps at a 50 um pitch centred on the die, VDD and VSS in a checkerboard
+# (three rows of twelve). A bump's supply pins are the pieces of its net's M9 straps under its 16 um
+# pad. Feed points of 1.6 um on two rows gave a 4.41% drop (r11), mostly from spreading through M9.
 set bump_pitch 50.0
 set pad 16.0
 set m9 [[$db getTech] findLayer M9]

@@ -6,7 +6,7 @@ module tb_fac_compactor;
 
   always #500ps clk = ~clk;
 
-  // lane slots as the lanes' output flops drive them
+  // lane slots as driven by the lane output flops
   logic [LANES-1:0]               lane_bitmap_valid = '0;
   logic [LANES*32-1:0]            lane_bitmap = '0;
   logic [LANES*3-1:0]             lane_plane_count = '0;
@@ -81,7 +81,7 @@ module tb_fac_compactor;
     .out_keep(stage_keep),
     .out_last(stage_last),
     .out_ready(stage_ready),
-    .bist_sel(1'b0),
+    .bist_sel(4'd0),
     .bist_ce('0),
     .bist_we('0),
     .bist_addr('0),
