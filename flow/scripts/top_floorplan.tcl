@@ -78,9 +78,12 @@ set macro_area [expr {4 * ($staging_width + 2 * $macro_halo) * ($staging_height 
 set area_width [expr {($cell_area / $spine_density + $macro_area) / $core_height}]
 set spine_width [expr {ceil(max($row_width, $area_width) / $grid) * $grid}]
 
+# A side band is also the channel between a lane and its staging macro, so it stops at the lanes'
+# channel width and the middle column takes the rest (r20: 12.096 um against the 12 um limit).
 set leftover [expr {$spine_width - 4 * $staging_width - 2 * $staging_channel}]
 set middle [expr {max($middle_min, $leftover / 2)}]
-set side [expr {($leftover - $middle) / 2}]
+set side [expr {min(($leftover - $middle) / 2, $lane_channel)}]
+set middle [expr {$leftover - 2 * $side}]
 
 set core_width [expr {4 * $lane_width + 2 * $lane_channel + $spine_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -127,17 +130,21 @@ foreach west {0 2} {
     [expr {([$east_box xMin] - [$west_box xMax]) / double($dbu)}]]
 }
 
-# staging row across the middle of the spine, pairs facing their pin channels
+# Staging row across the middle of the spine, west to east A, C, B, D. A and C hold the low half of
+# every beat and B and D the high half, so each write data bit and each read word has its two macros
+# facing each other across one pin channel. In index order the two pins of a bit lay about 100 um
+# apart, and the staging write data were the worst endpoints of r20's extracted routes.
 set staging_x [expr {$spine_llx + $side}]
 set staging_y [expr {$core_lly + ($core_height - $staging_height) / 2}]
 foreach inst $staging {
   if {![regexp {g_macro\W*(\d)\W} [$inst getName] -> index]} {
     error "floorplan: no staging index in [$inst getName]"
   }
-  set x [expr {$staging_x + $index * $staging_width + ($index + 1) / 2 * $staging_channel \
-    + $index / 2 * $middle}]
+  set slot [lindex {0 2 1 3} $index]
+  set x [expr {$staging_x + $slot * $staging_width + ($slot + 1) / 2 * $staging_channel \
+    + $slot / 2 * $middle}]
   set x [expr {round($x / $site_width) * $site_width}]
-  set orient [expr {$index % 2 ? "R0" : "MY"}]
+  set orient [expr {$slot % 2 ? "R0" : "MY"}]
   place_macro -macro_name [$inst getName] -location [list $x $staging_y] -orientation $orient
   set box [$inst getBBox]
   puts [format "floorplan: staging %s %s at (%.3f, %.3f) %s" [lindex {A B C D} $index] \

@@ -48,12 +48,18 @@ foreach inst [$block getInsts] {
 }
 puts "route setup: $slits M6 slits beside the lanes' supply pins blocked"
 
-# Full capacity on M2 to M5 in the spine's middle column between staging macros B and C (r10). The
+# Full capacity on M2 to M5 in the spine's middle column between the two staging pairs (r10). The
 # compactor there connects to both halves at every height, and over the macros beside it only M6
 # runs east to west.
 set dbu [$block getDbUnitsPerMicron]
-set middle_west [[[$block findInst {u_staging.g_macro\[1\].u_sram.u_mem}] getBBox] xMax]
-set middle_east [[[$block findInst {u_staging.g_macro\[2\].u_sram.u_mem}] getBBox] xMin]
+set staging_edges {}
+foreach index {0 1 2 3} {
+  set box [[$block findInst "u_staging.g_macro\\\[$index\\\].u_sram.u_mem"] getBBox]
+  lappend staging_edges [list [$box xMin] [$box xMax]]
+}
+set staging_edges [lsort -integer -index 0 $staging_edges]
+set middle_west [lindex $staging_edges 1 1]
+set middle_east [lindex $staging_edges 2 0]
 set core [$block getCoreArea]
 set middle_region [list [expr {$middle_west / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
   [expr {$middle_east / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
