@@ -231,7 +231,7 @@ at a pin of ``u_staging.g_macro[2]``. The stage took 2 h 13 min at 14 threads an
 
 On the extracted routes the window no longer limits setup. The worst endpoints are the staging SRAMs'
 write data inputs, whose clock pins are hung early on the register tree to cover their input hold, and
-the pack stage. No ECO, final stage or sign-off has been run on r20.
+the pack stage. The ECO, final stage and sign-off of r20 follow below.
 
 .. image:: pictures/top_r20_route.png
    :width: 900
@@ -260,3 +260,100 @@ the pack stage. No ECO, final stage or sign-off has been run on r20.
    * - hold at FF on the extracted routes
      - -27.0 ps
      - -11.3 ps
+
+r20: ECO, final stage and sign-off
+----------------------------------
+
+The ECO swapped 3,831 cells on failing paths to SLVT, then added hold buffers. It changed 33 cells and
+rerouted 62 nets, and took 1 h 25 min. The final stage and the stream took 2 min.
+
+.. code-block:: none
+
+   func slow setup worst slack -135.8 ps, hold worst slack -14.3 ps (routed, before)
+   func slow setup worst slack -30.6 ps, hold worst slack -14.3 ps (3831 cells swapped to a faster flavor)
+   func slow setup worst slack -30.6 ps, hold worst slack 19.7 ps (extracted, after)
+   func fast setup worst slack 152.5 ps, hold worst slack 5.2 ps (extracted, after)
+   detailed route violations 1
+
+The full sign-off of the final database ran at two cores for 1 h 57 min beside r22's route stage:
+
+.. code-block:: none
+
+   SIGNOFF FAIL urtica_fac (not signed off): 23 passed; failed: lvs, levels, record; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+   fail setup/func/SS: -0.029928 ns (at least 0), s_axis_tvalid to u_in_slice.g_word[11].u_skid_gate.u_icg/ENA; 20 of 23797 endpoints miss, by 0.3067 ns in all
+   fail output_setup/func/SS: -0.002671 ns (at least 0), u_rst_clk.sync_q_reg/QN to s_axis_tready; 1 of 740 endpoints miss, by 0.002671 ns in all
+   fail slew/func/TT: 74.772 ps (at most 60), stage_bist_rdata[809]_reg/CLK; 25 of 10877 pins over
+   fail slew/func/SS: 286 pins over; worst place12413/A 0.5645 ns (at most 0.32), place12631/A 0.5604 ns (at most 0.32)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+   fail rules/Metal_Spacing/M2: 1 in violations.txt: _16606_ and inst:u_staging.g_macro[2].u_sram.u_mem at 321.510 37.377 um
+   fail pending/*: nothing fails under the pending row urtica_fac:lvs: remove the row
+   fail fac_lane: build/signoff/fac_lane/report.json says PASS, but changed since: rtl/fac_in_slice.sv, rtl/fac_pack.sv, rtl/fac_window.sv
+
+Hold passes in every mode and corner (+4.6 ps at FF), and port-register skew at every corner. DRC
+(186 windows), gatesim (24 of 24), IR drop (1.43%, 10.0 mV), power (230.8 mW with the lanes' own
+runs), equivalence, crossings, bench, coverage and mutants pass. LVS fails only because its pending row
+(the short of ``lane_bist_done[0]``, which r20 no longer has) was still listed. ``levels`` fails because
+the lane's sign-off of r14 recorded the spine's RTL too, which has changed since r16. ``record`` fails on
+``runs/signoff.csv``, which still held r13's figures; it was then recorded from r20 with ``--only
+slack,exceptions,power --record``.
+
+The project's own checks on the final database: the scan flush passes through all 43 top chains and
+the capture simulation for each of the three clocks, each failing on its bad input. The target check
+fails two channels, 12.096 um from ``u_lane1`` to ``g_macro[0]`` and 12.110 um from ``g_macro[3]`` to
+``u_lane2``, since the side bands grow with the spine (fixed for r22). Flat timing with the lanes'
+netlists and parasitics gives -69.4 ps setup at SS and -1.5 ps hold at FF:
+
+.. code-block:: none
+
+   func     slow setup worst slack   -69.4 ps, hold worst slack     9.2 ps, 0 drivers unannotated
+   func     fast setup worst slack   167.2 ps, hold worst slack    -1.5 ps, 0 drivers unannotated
+
+The setup path runs from ``lane_west[5]_reg`` in the spine through a ``BUFx2`` placement buffer to
+``u_lane0``, the outer lane, where the first cell behind the pin takes 530.9 ps: the slow edge at the
+lane's pin is not in the lane's timing view, which the top's sign-off reads. The hold path is an input
+port (``s_axis_tdata[186]``) whose budget counts from the mean clock arrival, which flat timing takes
+over every register, lanes included, about 15 ps earlier than the top's own mean.
+
+``make handoff`` then built the package again from r20's final databases and the signed-off lane: 51
+files with their checksums. The ``func`` constraints at SS give the same worst slacks from the
+package's SDC in OpenSTA as from the flow's on the database, at both levels, and on the final netlists
+the scan shift through all 127 chains, the TAP test and the BIST test pass:
+
+.. code-block:: none
+
+   flow urtica_fac func slow all setup -29.928, all hold 19.680, inputs setup -29.928, inputs hold 31.085, outputs setup -2.671, outputs hold 90.407
+   handoff urtica_fac func slow all setup -29.927, all hold 19.680, inputs setup -29.927, inputs hold 31.085, outputs setup -2.671, outputs hold 90.407
+   127 chains of 127: 43 top chains and 4 lanes of 21, 0 with errors
+   tap         PASS  177 s (+test=tap +verilator+rand+reset+2 +verilator+seed+3)
+   bist        PASS  398 s (+test=bist)
+
+``doc/integration.rst`` still gives r15's pin positions, arrivals, drop and power.
+
+.. list-table:: r15 against r20, final databases
+   :header-rows: 1
+
+   * - Figure
+     - r15
+     - r20
+   * - setup at SS (sign-off)
+     - -31.8 ps, 19 endpoints
+     - -29.9 ps, 20 endpoints
+   * - hold (sign-off)
+     - met, +4.1 ps at FF
+     - met, +4.6 ps at FF
+   * - port-register skew at SS
+     - 63.3 ps against 50
+     - met
+   * - clock slew at TT
+     - 191.0 ps on 16 pins
+     - 74.8 ps on 25 pins
+   * - slew over 320 ps at SS
+     - 387 pins
+     - 286 pins
+   * - routing violations, LVS
+     - 2, one short
+     - 1, none
+   * - flat timing
+     - -31.8 ps setup, +4.1 ps hold
+     - -69.4 ps setup, -1.5 ps hold
+

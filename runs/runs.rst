@@ -427,3 +427,69 @@ from the clock tree and global routing on, so those columns are empty until then
      -
      -
      - :doc:`r17_tree_taps`
+   * - r20
+     - top
+     - timing ECO, final, full sign-off
+     - -29.9
+     - -306.7
+     - +4.6 (FF)
+     -
+     - 1
+     - 64,174 (final)
+     - 9,096
+     - :doc:`r17_tree_taps`
+   * - r21
+     - top
+     - clock tree
+     - -1.4
+     -
+     - -1.1 (FF)
+     -
+     -
+     -
+     - 9,031
+     - :doc:`r21_staging_order`
+   * - r21
+     - top
+     - global route (stopped)
+     - -126.9
+     -
+     - -3.5 (SS), -40.5 (FF)
+     - 944 markers
+     -
+     -
+     -
+     - :doc:`r21_staging_order`
+   * - r22
+     - top
+     - clock tree
+     - -8.2
+     -
+     - -10.0 (FF)
+     -
+     -
+     - 52,575 (placed)
+     - 8,863
+     - :doc:`r21_staging_order`
+   * - r22
+     - top
+     - global route
+     - -57.5
+     -
+     - -8.0 (SS), -25.9 (FF)
+     - 1,372 markers
+     -
+     -
+     -
+     - :doc:`r21_staging_order`
+   * - r22
+     - top
+     - detailed route
+     - -34.7
+     -
+     - +12.5 (SS), -14.6 (FF)
+     - 1,372 markers
+     - 120
+     -
+     -
+     - :doc:`r21_staging_order`
