@@ -82,7 +82,7 @@ First review
      - Functional budgets apply in ``func`` and ``bist``. In ``shift`` and ``capture`` each port is held
        to 30% of the test period.
      - sign-off timing in four modes at both levels
-     - lane passed (r09, and r12 from a clean clone), top failed (r15 after its timing ECO: -31.8 ps setup
+     - lane passed (r09, and r12 from a clean clone), top failed (r20 after its timing ECO: -29.9 ps setup
        at SS in ``func`` and ``bist``, hold met in all four modes)
    * - R10
      - Clearing ``ENABLE`` mid-chunk and writing new geometry mixes old quads with the new geometry.
@@ -96,7 +96,8 @@ First review
      - A branch is one domain at one level behind one clock gate or none. Branches stay together and
        every change has a ``DLLx1``.
      - chain script on the final netlist, shift hold at FF
-     - lane passed (r09), top chain flush on the final netlist passed and shift hold at FF passed (r15)
+     - lane passed (r09), top chain flush on the final netlist passed and shift hold at FF passed (r15,
+       r20)
    * - R12
      - TDO launched on the falling edge against a 20 ns output delay before the next rising edge has no
        time.
@@ -116,7 +117,7 @@ First review
      - medium
      - Macro clock pins are connected to the register tree with a planned early offset, checked at FF.
      - hold-buffer area script, sign-off hold at FF
-     - lane passed (r09), top hold-buffer area passed (7.44%, r15), top hold at FF passed (r15)
+     - lane passed (r09), top hold-buffer area passed (6.24%, r20), top hold at FF passed (r15, r20)
 
 Second review
 -------------
