@@ -169,3 +169,16 @@ picoseconds. The router's violations rose from 1 to 120, nearly all on two nets 
 north bands. The ECO, the final stage and the sign-off of r22 have not run, and the lane's sign-off
 must run again first, since the spine's RTL has changed since it (``levels``).
 
+The lane signed off again
+-------------------------
+
+The lane's sign-off records the spine's RTL as well, so the changes since r16 had left it out of date
+for the top (``levels`` in r20's sign-off). It was run again on the lane's databases of r14 with the
+RTL of ``7dcfd1e``, at two cores for 33 min:
+
+.. code-block:: none
+
+   SIGNOFF PASS fac_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of r14: +65.1 ps setup at SS, +8.1 ps hold at FF, 0.52% static drop.
+

@@ -25,7 +25,8 @@ slacks at both levels and the scan, TAP and BIST simulations pass on the final n
 The integration notes (doc/integration.rst) still give r15's pins and figures. Bench figures come from the RTL at
 `f00f0f1`, which gives the same bench figures as `6dc0972`.
 
-- Lane: `SIGNOFF PASS fac_lane`, 27 checks (r14): slack in all four modes at SS and FF (+65.1 ps setup
+- Lane: `SIGNOFF PASS fac_lane`, 27 checks (r14), and 29 checks on the same databases with the RTL of
+  `7dcfd1e`, for the top's `levels`: slack in all four modes at SS and FF (+65.1 ps setup
   at SS, +8.1 ps hold at FF), static drop, DRC, LVS, equivalence, crossings, gatesim, coverage and mutants
   among them. Its abstract and its three timing views, one corner a session, are what the top is built on.
 - Top, r20 (final database, [runs/r17_tree_taps.rst](runs/r17_tree_taps.rst)): 23 checks pass, among
@@ -154,7 +155,7 @@ The top is not signed off. Its misses stand in `signoff/pending` with their figu
   edge the lane's timing view does not show, and -1.5 ps hold on an input port whose budget flat timing
   counts from the mean over all registers.
 - `levels`: the lane's sign-off records the spine's RTL too, so it must run again after any spine
-  change. The release run signs off both levels in turn.
+  change. It passed again with the RTL of `7dcfd1e`, after r20's sign-off had failed `levels`.
 - Overflow and routing (r22): the global routes keep 1,372 markers, most in gcells of no capacity over
   the lanes' north bands. r20's detailed router cleared its 590 markers of that kind, r22's left 120
   violations, 90 of them on two nets routed through those rows on M6.
