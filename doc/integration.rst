@@ -463,42 +463,41 @@ The SRAM macros have typical views only. In place of slow and fast views, the co
 them twice the cell derate (10%). Timing figures that rest on a path through a macro are therefore
 estimates at both levels. Power and drop rest on the fixed power per macro and are estimates too.
 
-The top is not signed off. The sign-off layout checks on the final database of r15, after its timing
-ECO, leave five classes open. They are listed in ``signoff/pending``:
+The top is not signed off. The full sign-off of the final database of r22, after its timing ECO, leaves
+these items open or failing. They are listed in ``signoff/pending``:
 
-.. list-table:: Open sign-off items of the top
+.. list-table:: Open sign-off items of the top (r22, final database)
    :header-rows: 1
 
    * - Check
      - Open item
      - State
    * - slack
-     - setup at SS inside the compactor's pack stage
-     - -31.8 ps on 19 endpoints (r15, after the flavor swaps of the ECO). Hold is met in all four modes
-       at all corners. In r16 the count adders of the pack stage are moved ahead of its capture
-       registers.
+     - setup at SS in the compactor's pack stage
+     - -2.8 ps on 2 endpoints. Hold is met in all four modes at all corners (+2.7 ps at FF).
    * - clocks
-     - port-register skew at SS, clock slew at TT on the staging SRAMs' BIST capture registers
-     - 63.3 ps against 50 on 33 of 1,635 registers and 191.0 ps against 60 on 16 pins (r15). Since
-       r16, the clock-tree stage pads early port registers.
+     - port-register skew at SS, clock slew at TT
+     - 50.02 ps against 50 on one BIST capture register of the staging read data; 108.7 ps against 60
+       on 8 pins of a gated leaf of the output slice whose registers lie 148 um apart.
    * - electrical
      - slew after detailed routing
-     - 387 pins over 320 ps at SS, worst 764.5 ps (r15). No stage after global routing repairs slew.
-   * - routing, lvs
-     - ``lane_bist_done[0]`` shorted to a VSS strap on M6 over ``u_lane1`` (r11, r15), one M3 spacing
-       marker in the spine
-     - 2 violations (r15). The net runs through zero-capacity rows in the global route.
+     - 100 pins over 320 ps at SS, worst 588.2 ps: nets from the spine across an inner lane into a
+       lane pin, and the window's wide nets.
+   * - routing, lvs, drc
+     - four nets from the spine to the outer channels, routed on M6 through rows over the inner lanes
+       that have no M6 track
+     - 137 router violations, a VDD to VSS short and two M6 bends.
 
-Static IR drop (1.38% against 1.8%, an estimate on the typical-only SRAM views), power, parasitics,
-corners, macros, sdc, constrained and exceptions passed on r15, and crossings and equivalence in its
-stopped full run. DRC passed in r13 and was not run on r15. The lane is signed off with shift-mode hold
-timed on the scan paths of its gated flops (r14). Flat timing of r15 gives +4.1 ps hold at FF across the
-lane boundary.
+Static IR drop (1.45% against 1.8%, an estimate on the typical-only SRAM views), power (226.1 mW),
+gatesim, equivalence, crossings, parasitics, corners, macros, sdc, constrained and exceptions pass on
+r22. The lane is signed off with shift-mode hold timed on the scan paths of its gated flops (r14). Flat
+timing of r22 gives -1.8 ps hold at FF on a lane output into the top, which the lane's timing view gives
+4.5 ps more slack than the flat netlist does.
 
 The hand-off of each level holds its GDS, final netlist, parasitics, LEF abstract, Liberty at three
 corners, constraints by mode and corner, chain definitions and the test protocol (see *Urtica-FAC hand-off
-package*). The package has been built from the final databases of r15 (r18). Their top is the best
-routed one and is not signed off. The package is to be built again from the database that closes the top.
+package*). The package has been built from the final databases of r15 (r18) and of r20. Neither top is
+signed off. The package is to be built again from the database that closes the top.
 
 The power at 1.25 times the incompressible stream is the sum of the sign-off figures of the two levels.
 No run has measured the power of the engine in one piece (see `Power`_).

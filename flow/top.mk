@@ -147,7 +147,8 @@ $(TOP)/6_final.gds: $(TOP)/stamps/stream
 # flat timing of the top with the lanes' netlists and parasitics, one session a mode and corner
 .PHONY: flat-timing flat-timing-fault
 FLAT := build/flat_timing
-FLAT_INPUTS := $(TOP)/6_final.odb $(LANE)/6_final.odb flow/scripts/flat_timing.tcl flow/sdc/urtica_fac.sdc
+FLAT_INPUTS := $(TOP)/6_final.odb $(LANE)/6_final.odb flow/scripts/flat_timing.tcl flow/scripts/flat_reference.tcl \
+  flow/sdc/urtica_fac.sdc
 
 define flat_run
 	@mkdir -p $(1)

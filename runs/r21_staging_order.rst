@@ -182,3 +182,125 @@ RTL of ``7dcfd1e``, at two cores for 33 min:
 
 Its figures are those of r14: +65.1 ps setup at SS, +8.1 ps hold at FF, 0.52% static drop.
 
+
+r22: ECO and final stage
+------------------------
+
+The ECO swapped 136 cells on the 63 paths that missed setup at SS to SLVT, then 8 cells to RVT for hold
+at FF, and added 10 hold buffers. Only the 20 nets of the changed cells were rerouted, but the detailed
+router again spent its iterations on the two nets over the north bands: it started from 292
+violations, stayed between 164 and 328 and ended with 167 after 1 h 54 min (30.8 GB). The final stage
+streamed the GDS with 0 errors and 360,740 fill cells.
+
+.. code-block:: none
+
+   func slow setup worst slack -34.7 ps, hold worst slack 12.5 ps (routed, before)
+   func fast setup worst slack 202.7 ps, hold worst slack -14.6 ps (routed, before)
+   func slow setup worst slack 1.0 ps, hold worst slack 12.5 ps (136 cells swapped to a faster flavor)
+   hold worst slack 0.2 ps at FF over capture/func/shift
+   func fast setup worst slack 206.5 ps, hold worst slack 5.1 ps (hold buffers, placement estimate for their nets)
+   cells changed 10, nets rerouted 20, 0 of them only for a changed pin list
+   func slow setup worst slack -2.8 ps, hold worst slack 12.5 ps (extracted, after)
+   func fast setup worst slack 206.5 ps, hold worst slack 2.7 ps (extracted, after)
+   detailed route violations 167
+   eco 6849.60 s 30833688 kB
+   stream: build/urtica_fac/6_final.gds, 193 cells, 0 errors
+
+r22: sign-off
+-------------
+
+``signoff run signoff/urtica_fac.toml -j 2`` on r22's final database took 2 h 0 min (13.3 GB):
+
+.. code-block:: none
+
+   SIGNOFF FAIL urtica_fac (not signed off): 23 passed; failed: drc, lvs, record; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+   fail setup/func/SS: -0.002821 ns (at least 0), u_compactor.u_pack.count[6]_reg/QN to u_compactor.pack_data[350]_reg/D; 2 of 23958 endpoints miss, by 0.002836 ns in all
+   fail port_skew/func/SS/clk: 0.050022 ns (at most 0.05), stage_bist_rdata[489]_reg/CLK at 0.5985, mean 0.5485; 1 of 1635 port registers over
+   fail slew/func/TT: 108.73 ps (at most 60), u_out_slice.skid_q[512]_reg/CLK; 8 of 10957 pins over
+   fail slew/func/SS: 100 pins over; worst place9992/A 0.5882 ns (at most 0.32), u_compactor.u_pack.plane_q[507]_reg/D 0.4854 ns (at most 0.32)
+   fail shorts: 1 shorts: VDD to VSS to net16369 to net16385
+   fail rule/M6.AUX.3: 2 of 'M6 may not bend' at (206.82, 128.32) in urtica_fac, (206.82, 128.35) in urtica_fac; stock blocks have none
+   fail record: cell_area_um2 8801.3, recorded as 9087.2; power_mw 226.07, recorded as 230.84; setup_slack_ns -0.002821, recorded as -0.029928; synth_cells 50521, recorded as 48999
+
+.. list-table:: The top's sign-off, r20 against r22
+   :header-rows: 1
+
+   * - Figure
+     - r20
+     - r22
+   * - setup at SS (func, bist)
+     - -29.9 ps, 20 endpoints
+     - -2.8 ps, 2 endpoints
+   * - hold at FF
+     - +4.6 ps
+     - +2.7 ps
+   * - port-register skew at SS
+     - met
+     - 50.02 ps against 50, one register
+   * - clock slew at TT
+     - 74.8 ps, 25 pins
+     - 108.7 ps, 8 pins
+   * - pins over the slew limit at SS
+     - 286
+     - 100
+   * - router violations (sign-off's count)
+     - 1
+     - 137
+   * - DRC beyond a stock block's
+     - 0
+     - 2
+   * - static IR drop
+     - 1.43%
+     - 1.45%
+   * - power
+     - 230.8 mW
+     - 226.1 mW
+
+Setup is nearly closed: the two endpoints that miss by 2.8 ps are the pack stage's data registers. The
+router's shorts on the two nets over the north bands fail routing, LVS (a short of VDD to VSS through
+them) and DRC (an M6 bend at the spine's edge). The worst clock slew is on a gated leaf of the output
+slice: ``u_out_slice.skid_q[512]`` and its lockup latch stand 148 um from the five other registers of
+their leaf. The port-register skew misses by 0.02 ps on one BIST capture register of the staging read
+data. The slew misses are of two kinds: nets from the spine into the lanes' pins, which cross an inner
+lane with no repeater (up to 585 ps at ``u_lane0/in_data[124]``, a pin that no limit covered, since the
+lane's timing view gives none), and the window's wide nets in the compactor. The flow's own extraction
+gives 109 pins with the same worst slews, so the repair on the global routes had met the limit on
+estimates that the hold buffers and the detailed routes then took back.
+
+Bench, coverage, mutants (same survivors), equivalence, crossings, gatesim, the grid, IR drop, power,
+placement and the constraint checks pass.
+
+r22: own checks
+---------------
+
+On r22's final database:
+
+.. code-block:: none
+
+   PASS  channel                11.678 um from u_staging.g_macro\[3\].u_sram.u_mem to u_lane2 (east), over 84.000 um, at most 12
+   PASS  slvt                   435 of 62500 cells, 0.70%, at most 28 (macros, partitions, taps and fill not counted)
+   PASS  hold_buffers           7729 buffers, 563.4 um2, 6.26% of 9005.7 um2 cell area (macros, partitions and fill not counted), under 10
+   PASS  scan:balance           43 chains of 250 to 251 flops, (max-min)/max 0.40%, at most 2
+   top target checks failed on every bad input, as they must
+   PASS scan flush: 43 chains
+   FAIL scan flush: 1 of 43 chains            (bad input: a chain that skips one flop)
+   PASS capture: 3 clocks
+   FAIL capture: capture of clk (35 errors)   (bad input)
+
+The target checks pass, among them every channel within 12 um (r20: two over). Flat timing first
+failed hold by 17.6 ps at SS on ``scan_in[97]``: it took the port budgets from the mean clock arrival
+of all registers, the lanes' included, which in the flat netlist is 67 ps earlier than that of the top's
+own registers (481 against 548 ps at SS). Sign-off times the top with the lanes as blocks and takes the
+mean over the top's registers alone. Flat timing now does the same (``flow/scripts/flat_reference.tcl``,
+sourced right after the SDC helper) and gives:
+
+.. code-block:: none
+
+   func     slow setup worst slack    -2.8 ps, hold worst slack    12.7 ps, 0 drivers unannotated
+   func     fast setup worst slack   204.8 ps, hold worst slack    -1.8 ps, 0 drivers unannotated
+   flat timing: 6 results negative or with unannotated drivers
+   flat timing failed on the bad input, as it must
+
+Setup is sign-off's (-2.8 ps); r20's -69.4 ps at a lane input is gone. Hold misses by 1.8 ps at FF on
+``u_lane3/out_north[10]`` into ``u_nw_forward.capture_q[106]``, a lane output that the lane's timing view
+gives 4.5 ps more hold slack than the flat netlist does (+2.7 ps at sign-off).

@@ -493,3 +493,14 @@ from the clock tree and global routing on, so those columns are empty until then
      -
      -
      - :doc:`r21_staging_order`
+   * - r22
+     - top
+     - timing ECO, final, full sign-off
+     - -2.8
+     - -2.8
+     - +2.7 (FF)
+     -
+     - 137
+     - 62,500 (final)
+     - 8,801
+     - :doc:`r21_staging_order`

@@ -27,7 +27,19 @@ foreach instance {u_lane0 u_lane1 u_lane2 u_lane3} {
 set ::env(SIGNOFF_MODE) $mode
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+# The constraints as given, with the register mean of the port budgets taken over the top's own
+# registers (flat_reference.tcl).
+set handle [open $::env(FLAT_SDC)]
+set text [read $handle]
+close $handle
+set helper "source /opt/signoff/sdc.tcl"
+if {[string first $helper $text] < 0} {
+  error "flat timing: $::env(FLAT_SDC) does not source the SDC helper"
+}
+set handle [open $::env(FLAT_REPORT).sdc w]
+puts $handle [string map [list $helper "$helper\nsource flow/scripts/flat_reference.tcl"] $text]
+close $handle
+read_sdc $::env(FLAT_REPORT).sdc
 
 # drivers without parasitics, less the clock tree's dummy loads, which drive nothing
 set unannotated 0

@@ -18,31 +18,25 @@ and the scan test protocol in [doc/test_protocol.rst](doc/test_protocol.rst). Ru
 
 The lane partition is signed off; the top is not. Lane figures come from run r14, a build of the
 lane's inputs as they stand since commit `33eb57f`, made and signed off in a build folder of its own.
-Top figures come from run r20, built at `178c715` on that lane with the RTL of `6dc0972`, through the
-timing ECO, the final stage and a full sign-off (`SIGNOFF FAIL urtica_fac`). The hand-off package was
-built from r15's final databases (r18) and again from r20's, where its constraints give the flow's
-slacks at both levels and the scan, TAP and BIST simulations pass on the final netlists.
-The integration notes (doc/integration.rst) still give r15's pins and figures. Bench figures come from the RTL at
-`f00f0f1`, which gives the same bench figures as `6dc0972`.
+Top figures come from run r22, built at `ebf55af` on that lane with the RTL of `f00f0f1`, through the
+timing ECO, the final stage and a full sign-off (`SIGNOFF FAIL urtica_fac`), and the own checks on its
+final database with the scripts of this commit. The hand-off package was built from r15's final
+databases (r18) and again from r20's, where its constraints give the flow's slacks at both levels and
+the scan, TAP and BIST simulations pass on the final netlists. The integration notes
+(doc/integration.rst) still give r15's pins and figures. Bench figures come from the RTL at `f00f0f1`.
 
 - Lane: `SIGNOFF PASS fac_lane`, 27 checks (r14), and 29 checks on the same databases with the RTL of
   `7dcfd1e`, for the top's `levels`: slack in all four modes at SS and FF (+65.1 ps setup
   at SS, +8.1 ps hold at FF), static drop, DRC, LVS, equivalence, crossings, gatesim, coverage and mutants
   among them. Its abstract and its three timing views, one corner a session, are what the top is built on.
-- Top, r20 (final database, [runs/r17_tree_taps.rst](runs/r17_tree_taps.rst)): 23 checks pass, among
-  them hold in all four modes at every corner, port-register skew, DRC, LVS's trace, gatesim (24 of 24),
-  equivalence, crossings, static drop (1.43%), power, bench, coverage and mutants. Open or failing:
-  setup at SS (-29.9 ps on 20 endpoints behind `s_axis_tvalid`), clock slew at TT (74.8 ps against 60 on
-  25 pins), slew at SS (286 pins over 320 ps), one M2 spacing marker at an SRAM pin, `levels` (the lane's
-  sign-off recorded the spine's RTL too) and two channels 0.1 um over the 12 um limit. The scan flush
-  through all 43 top chains and the capture simulation pass; flat timing gives -69.4 ps setup and
-  -1.5 ps hold.
-- Top, r22 (built at `ebf55af`, [runs/r21_staging_order.rst](runs/r21_staging_order.rst)):
-  the window's head row and write column and the BIST busy flag are copied, `scan_en` gets its port
-  buffer, the staging row runs A, C, B, D so that each bit's two macros face each other, and a side band
-  stops at the channel limit. On its extracted routes, before any ECO, setup is -34.7 ps at SS (r20:
-  -135.8 ps) and hold -14.6 ps at FF, and the detailed router left 120 violations, nearly all on two nets
-  routed over the lanes' north bands. Its ECO, final stage and sign-off have not run.
+- Top, r22 (final database, [runs/r21_staging_order.rst](runs/r21_staging_order.rst)): 23 checks pass,
+  among them hold in all four modes at every corner (+2.7 ps at FF), gatesim (24 of 24), equivalence,
+  crossings, static drop (1.45%), power (226.1 mW), bench, coverage and mutants. Open or failing: setup
+  at SS (-2.8 ps on 2 endpoints of the pack stage), port-register skew (50.02 ps against 50 on one
+  register), clock slew at TT (108.7 ps against 60 on 8 pins), slew at SS (100 pins over 320 ps), and
+  routing, LVS and DRC through 137 router violations on four nets that cross the inner lanes outside
+  their M6 bands. The target check, the scan flush through all 43 top chains and the capture simulation
+  pass. Flat timing gives sign-off's -2.8 ps setup and -1.8 ps hold at FF on a lane output.
 
 **RTL freeze.** The RTL was frozen at commit `45f34fa`. Seven changes to the spine followed, each for a
 miss in the reports: the output slice's skid select is registered, the staging pair select is kept as
@@ -64,22 +58,22 @@ with its cell area. A later RTL change needs a reason from a report, a review fi
 | lane DRC, LVS, routing | no violation | none | sign-off, r14 |
 | lane cells | planned 23,000 | 21,418 synthesis, 24,995 placed | sign-off, r14 |
 | lane outline and utilization | 1.5:1 at 46% | 97.0 x 145.5 um, 46.06% at the floorplan | r09 |
-| top setup, four modes, SS and FF | 0 ps or more | -29.9 ps at SS in `func` and `bist` (20 endpoints) | sign-off, r20 (final, after the ECO) |
-| top hold, four modes, SS and FF | 0 ps or more | met in all four modes, +4.6 ps at FF | sign-off, r20 |
-| top routing | no violation | 1 (M2 spacing at a pin of `g_macro[2]`) | sign-off, r20 |
-| top static IR drop | at most 1.8% | 1.43% (10.0 mV) | sign-off, r20 (estimate, typical-only SRAM views) |
-| top slew | at most 320 ps | 286 pins over at SS, worst 564.5 ps | sign-off, r20 |
-| top clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | met at every corner, 74.8 ps on 25 pins | sign-off, r20 |
-| top flat timing, lanes' netlists and parasitics | 0 ps or more | -69.4 ps setup at SS, -1.5 ps hold at FF | `make flat-timing`, r20 |
-| top cells at synthesis (lanes as blocks) | planned about 49,000 (first synthesis), bar 98,000 | 49,793 (r20), 50,530 (r21, r22) | sign-off, r20; synthesis, r21 |
-| top die and channels | about 620 x 150 um, channels at most 12 um | 618.8 x 149.9 um with two channels of 12.1 um (r20), 620.1 x 149.9 um with 11.7 um channels (r22) | own target check, r20; r22's floorplan |
-| outline at RTL freeze (goal) | lane at most 14,200 um2, top at most 93,000 um2 | 14,122 um2, 92,733 um2 (r20), 92,927 um2 (r22) | sign-off goals, r14 (lane) and r20 (top); r22's floorplan |
-| SLVT share | at most 28% of instances | lane 0.69%, top 6.60% | own target check, r09 and r20 |
-| hold buffers | under 10% of cell area | lane 3.62%, top 6.24% | own target check, r09 and r20 |
-| scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 248 to 249 (0.40%), all shifted on the final netlists | own target check and scan flush, r09 and r20 |
+| top setup, four modes, SS and FF | 0 ps or more | -2.8 ps at SS in `func` and `bist` (2 endpoints) | sign-off, r22 (final, after the ECO) |
+| top hold, four modes, SS and FF | 0 ps or more | met in all four modes, +2.7 ps at FF | sign-off, r22 |
+| top routing | no violation | 137, nearly all on four nets over the inner lanes' north bands | sign-off, r22 |
+| top static IR drop | at most 1.8% | 1.45% (10.1 mV) | sign-off, r22 (estimate, typical-only SRAM views) |
+| top slew | at most 320 ps | 100 pins over at SS, worst 588.2 ps | sign-off, r22 |
+| top clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | 50.02 ps on one register at SS, 108.7 ps on 8 pins | sign-off, r22 |
+| top flat timing, lanes' netlists and parasitics | 0 ps or more | -2.8 ps setup at SS, -1.8 ps hold at FF | `make flat-timing`, r22 |
+| top cells at synthesis (lanes as blocks) | planned about 49,000 (first synthesis), bar 98,000 | 50,521 | sign-off, r22 |
+| top die and channels | about 620 x 150 um, channels at most 12 um | 620.1 x 149.9 um, widest channel 11.678 um | own target check, r22 |
+| outline at RTL freeze (goal) | lane at most 14,200 um2, top at most 93,000 um2 | 14,122 um2, 92,927 um2 | sign-off goals, r14 (lane) and r22 (top) |
+| SLVT share | at most 28% of instances | lane 0.69%, top 0.70% | own target check, r09 and r22 |
+| hold buffers | under 10% of cell area | lane 3.62%, top 6.26% | own target check, r09 and r22 |
+| scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 250 to 251 (0.40%), all shifted on the final netlists | own target check and scan flush, r09 and r22 |
 | line and branch coverage | at least 90% | lane 100% and 100%, top 99.7% and 98.6% (RTL of `f00f0f1`) | `signoff --only coverage` (also in CI) |
 | mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 17 (r12); top 26 and 19 (RTL of `f00f0f1`) | `signoff --only mutants` in CI |
-| top DRC, LVS | no violation | none (DRC on 186 windows) | sign-off, r20 |
+| top DRC, LVS | no violation | 2 M6 bends and a VDD to VSS short, both on a net over the north band (r22); none in r20 | sign-off, r22 and r20 |
 
 ## Build and test
 
@@ -115,9 +109,9 @@ arrivals, chain balance, lockups, pin edges, channels, layers), `lane-scan-flush
 (shift through every chain in Icarus; in CI on the placed lane, in `make signoff` on each level's final
 netlist), `top-capture` (one clock port pulsed in a capture, for each of the three clocks), `reset-check`
 and `flat-timing`. On the lane, the target checks and the scan flush on the final
-netlist pass with their bad inputs failing (r09). On r20's final top the scan flush and the capture
-simulation pass, the target check fails two channels and flat timing fails, and each twin fails on its
-bad input.
+netlist pass with their bad inputs failing (r09). On r22's final top the target check, the scan flush
+and the capture simulation pass, flat timing fails (-2.8 ps setup, -1.8 ps hold), and each twin fails on
+its bad input.
 
 The top's route stage runs at 14 threads and takes about 31 GB and 2 to 3 h, and the timing ECO about
 34 GB and 1.5 to 2 h: nothing else large may run beside them on a 47 GB machine. Every other stage runs
@@ -140,25 +134,27 @@ at 4 threads.
 
 The top is not signed off. Its misses stand in `signoff/pending` with their figures and causes.
 
-- Setup (r20): -29.9 ps at SS after the ECO's flavor swaps, on the input slice's skid gate enables
-  behind `s_axis_tvalid`, and -2.7 ps on `s_axis_tready`. Before the ECO the extracted routes gave
-  -135.8 ps on the staging write data, the window words and the pack stage, which r21 and r22 answer
-  with register copies and the staging order. The ECO adds only flavor swaps and hold buffers, since
-  routing the resizer's changes took longer than a build allows (r14).
-- Slew (r20): 286 pins over 320 ps at SS. No stage after the repair on the global routes repairs slew.
-- Clocks (r20): clock slew 74.8 ps against 60 at TT on 25 pins of the staging SRAMs' BIST capture
-  registers. The tree-taps step, which moves every clock gate and leaf buffer to the tap that brings
-  its registers to the register mean, does not settle in its six rounds, and it balances on the
-  placement's wire estimate, so the leaves spread again on the global routes.
-- Routing (r20): one M2 spacing marker at a pin of `g_macro[2]`.
-- Flat timing (r20): -69.4 ps setup from a weak spine buffer into the outer lane `u_lane0`, whose input
-  edge the lane's timing view does not show, and -1.5 ps hold on an input port whose budget flat timing
-  counts from the mean over all registers.
+- Setup (r22): -2.8 ps at SS on two pack-stage endpoints after the ECO's flavor swaps, which had left
+  +1.0 ps on estimates before the changed nets were extracted. The ECO adds only flavor swaps and hold
+  buffers, since routing the resizer's setup changes took longer than a build allows (r14).
+- Slew (r22): 100 pins over 320 ps at SS: nets from the spine across an inner lane into a lane pin, and
+  the window's wide nets. The repair on the global routes meets the limit, and the hold buffers and the
+  detailed routes take it back. The lane's timing view gives its pins no limit, so slews of up to 585 ps
+  at lane inputs went unchecked.
+- Clocks (r22): clock slew 108.7 ps against 60 at TT on 8 pins, on a gated leaf of the output slice
+  whose registers lie in two groups 148 um apart, and port-register skew 50.02 ps against 50 on one
+  BIST capture register. The tree-taps step, which moves every clock gate and leaf buffer to the tap
+  that brings its registers to the register mean, does not settle in its six rounds.
+- Routing, LVS and DRC (r22): 137 router violations, a VDD to VSS short and two M6 bends, nearly all on
+  four nets from the spine to inverters in the outer channels. The inverters stood at their drivers'
+  height, outside the lanes' M6 bands, so the router ran the nets through rows over the inner lanes
+  that have no M6 track.
+- Flat timing (r22): -1.8 ps hold at FF on a lane output into the top, which the lane's timing view
+  gives 4.5 ps more slack than the flat netlist. Flat timing counts the port budgets from the mean clock
+  arrival of the top's own registers, as sign-off does (`flow/scripts/flat_reference.tcl`); counted
+  over all registers, the lanes' included, it read -17.6 ps on the scan inputs.
 - `levels`: the lane's sign-off records the spine's RTL too, so it must run again after any spine
-  change. It passed again with the RTL of `7dcfd1e`, after r20's sign-off had failed `levels`.
-- Overflow and routing (r22): the global routes keep 1,372 markers, most in gcells of no capacity over
-  the lanes' north bands. r20's detailed router cleared its 590 markers of that kind, r22's left 120
-  violations, 90 of them on two nets routed through those rows on M6.
+  change. It passed again with the RTL of `7dcfd1e`.
 - Run time: `make signoff` from a clean checkout has not run as one target. At these stage times it
   takes about seven hours, so release 1.0 has not been made.
 - Top mutants: 26 of 30, and 19 of 20 in control. The five survivors change nothing that the
