@@ -492,7 +492,11 @@ Static IR drop (1.45% against 1.8%, an estimate on the typical-only SRAM views),
 gatesim, equivalence, crossings, parasitics, corners, macros, sdc, constrained and exceptions pass on
 r22. The lane is signed off with shift-mode hold timed on the scan paths of its gated flops (r14). Flat
 timing of r22 gives -1.8 ps hold at FF on a lane output into the top, which the lane's timing view gives
-4.5 ps more slack than the flat netlist does.
+4.5 ps more slack than the flat netlist does. Since r23 the top's ECO keeps 10 ps of hold in hand for
+that.
+
+The top's constraints set the cells' slew limit of 320 ps on every pin of the design, so that it also
+holds at the lanes' pins, which the lane's timing view gives no limit, and at the ports.
 
 The hand-off of each level holds its GDS, final netlist, parasitics, LEF abstract, Liberty at three
 corners, constraints by mode and corner, chain definitions and the test protocol (see *Urtica-FAC hand-off

@@ -504,3 +504,36 @@ from the clock tree and global routing on, so those columns are empty until then
      - 62,500 (final)
      - 8,801
      - :doc:`r21_staging_order`
+   * - r23
+     - top
+     - placement
+     - +42.4
+     - 0
+     -
+     -
+     -
+     - 53,012 (placed)
+     - 7,958
+     - :doc:`r23_channel_rows`
+   * - r23
+     - top
+     - clock tree
+     - -2.2
+     -
+     - +7.3 (SS), -2.1 (FF)
+     -
+     -
+     -
+     -
+     - :doc:`r23_channel_rows`
+   * - r23
+     - top
+     - global route
+     - -61.1
+     -
+     - -6.5 (SS), -20.1 (FF)
+     - 350 markers
+     -
+     -
+     -
+     - :doc:`r23_channel_rows`

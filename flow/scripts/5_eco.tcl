@@ -92,10 +92,25 @@ foreach corner {slow fast} {
 puts $handle [format "hold worst slack %.1f ps at FF over %s" $eco_hold_after [join $eco_hold_modes /]]
 close $handle
 
-# After the flavor swaps only hold buffers are added, on the few endpoints left (r14: 9 over the hold
-# modes at FF), because the resizer's wider changes need more detailed routing than a build allows
-# (r14: 1,732 rerouted nets left 15,330 violations after the first iteration, in 21 min). Setting
-# eco_resize to 1 also repairs slew, load and setup.
+# Slew and load on the extracted routes. The repair on the global routes keeps 20% in hand, but the
+# hold buffers placed after it and the detailed routes take that back (r22: 109 pins over the 320 ps
+# limit at SS on the extracted routes, after a repair that had left none on the global routes). The
+# new buffers' nets have only placement estimates, so 10% is kept in hand here.
+repair_design -slew_margin 10 -cap_margin 10
+set handle [open $out/reports/eco_slack.txt a]
+foreach corner {slow fast} {
+  puts $handle [format "func %s setup worst slack %.1f ps, hold worst slack %.1f ps (slew and load repaired, %d pins over the slew limit)" \
+    $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] [sta::max_slew_violation_count]]
+}
+close $handle
+
+# After the flavor swaps and the slew repair only hold buffers are added, on the few endpoints left
+# (r14: 9 over the hold modes at FF), because the resizer's setup changes need more detailed routing
+# than a build allows (r14: 1,732 rerouted nets left 15,330 violations after the first iteration, in
+# 21 min). Setting eco_resize to 1 also repairs setup by resizing. The hold buffers keep 10 ps in
+# hand: flat timing read a lane output into the top 4.5 ps worse than the lane's timing view did
+# (r22: -1.8 ps flat, +2.7 ps on the views, u_lane3/out_north[10] to u_nw_forward at FF).
+set eco_hold_margin 10
 set eco_resize 0
 if {!$eco_resize} {
   foreach mode $eco_hold_modes {
@@ -103,7 +118,7 @@ if {!$eco_resize} {
     foreach port [get_ports -quiet {rst_n cfg_rst_n}] {
       catch {unset_path_exceptions -hold -from $port}
     }
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin $eco_hold_margin
   }
   read_constraints func
   set handle [open $out/reports/eco_slack.txt a]
@@ -115,8 +130,7 @@ if {!$eco_resize} {
 } else {
   # Setup is repaired last so that it sees the hold buffers, and without pin swaps, which change a
   # net's pins without moving a cell. The wires are already extracted, so slew and load are repaired
-  # to the limits themselves, and hold keeps 5 ps for the changed nets' placement estimate.
-  set eco_hold_margin 5
+  # to the limits themselves.
   repair_design
   repair_timing -setup -repair_tns 100 -skip_pin_swap
   repair_timing -hold -hold_margin $eco_hold_margin

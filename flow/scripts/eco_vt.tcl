@@ -14,10 +14,13 @@ proc eco_vt_master {inst} {
 }
 
 # Cells on failing setup paths go to SLVT, which keeps footprint and pins and needs no new routing.
-# Registers and clock gates keep their cells.
+# Registers and clock gates keep their cells. Paths within 5 ps of failing are swapped too, since the
+# nets that the ECO reroutes are estimated from placement until the end (r22: +1.0 ps after the swaps,
+# -2.8 ps on the extracted routes after the ECO).
+set eco_vt_margin 5.0
 set eco_vt_swaps 0
 for {set round 1} {$round <= 6} {incr round} {
-  set paths [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100000 \
+  set paths [find_timing_paths -path_delay max -slack_max $eco_vt_margin -group_path_count 100000 \
     -endpoint_path_count 1 -corner slow]
   if {![llength $paths]} {
     break
@@ -41,7 +44,7 @@ for {set round 1} {$round <= 6} {incr round} {
     }
   }
   incr eco_vt_swaps $swapped
-  puts [format "eco: threshold round %d, %d paths missing setup at SS, %d cells swapped, worst slack now %.1f ps" \
+  puts [format "eco: threshold round %d, %d paths within the margin at SS, %d cells swapped, worst slack now %.1f ps" \
     $round [llength $paths] $swapped [sta::worst_slack -max -corner slow]]
   if {!$swapped} {
     break

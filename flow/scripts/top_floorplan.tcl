@@ -111,10 +111,61 @@ foreach inst $lanes {
     -orientation $orient
 }
 
+# The lane abstract's open M6 intervals, as offsets from the lane's lower edge: two bands, each
+# in pieces between the supply strap pairs that it keeps.
+set m6 [[$db getTech] findLayer M6]
+set lane_master [$db findMaster fac_lane]
+set covered {}
+foreach box [$lane_master getObstructions] {
+  if {[$box getTechLayer] eq $m6} {
+    lappend covered [list [$box yMin] [$box yMax]]
+  }
+}
+foreach mterm [$lane_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq $m6} {
+        lappend covered [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+set bands {}
+set reach 0
+foreach interval [lsort -integer -index 0 $covered] {
+  lassign $interval low high
+  if {$low - $reach > $dbu} {
+    lappend bands [list $reach $low]
+  }
+  set reach [expr {max($reach, $high)}]
+}
+if {[llength $bands] < 2} {
+  error "floorplan: expected two open M6 bands in the lane abstract or their pieces, found [llength $bands]"
+}
+# Pieces less than 3 um apart (a kept strap pair and its clearance) make one band.
+set band_spans {}
+foreach band $bands {
+  lassign $band low high
+  if {[llength $band_spans] > 0 && $low - [lindex $band_spans end 1] < 3 * $dbu} {
+    lset band_spans end 1 $high
+  } else {
+    lappend band_spans $band
+  }
+}
+if {[llength $band_spans] != 2} {
+  error "floorplan: expected two M6 bands in the lane abstract, found [llength $band_spans]: $band_spans"
+}
+
 # The channels between the outer and inner lanes hold only the repeaters of the outer lanes'
-# buses. A soft blockage keeps the global placer's spine cells out of them, where every net to
-# the spine would cross an inner lane outside its M6 bands, but lets repair and legalization
-# put buffers there.
+# buses. Level with the M6 bands a soft blockage keeps the global placer's spine cells out of them
+# but lets repair and legalization put buffers there. Above, below and between the bands the
+# channel has no rows (cut after the taps below) and a hard blockage. A channel cell there sits at
+# the height of its driver in the spine, so its net's bounding box misses the band, and the global
+# router ran it straight over the inner lane through rows that have no M6 track (r22: four nets,
+# 1,059 overflow markers, 120 router violations). Four rows stay open, under a soft blockage, at the
+# channel's north and south ends for the buffers of the outer lane's scan ports there (place stage).
+set channel_closed {}
+set channel_ends [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 foreach west {0 2} {
   foreach inst $lanes {
     if {[$inst getName] eq "u_lane$west"} {
@@ -123,11 +174,34 @@ foreach west {0 2} {
       set east_box [$inst getBBox]
     }
   }
-  set blockage [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] \
-    [$west_box yMax]]
-  $blockage setSoft
-  puts [format "floorplan: channel u_lane%d to u_lane%d, %.3f um, soft blockage" $west [expr {$west + 1}] \
-    [expr {([$east_box xMin] - [$west_box xMax]) / double($dbu)}]]
+  set bottom [$west_box yMin]
+  set reach 0
+  foreach span [concat $band_spans [list [list [$west_box getDY] [$west_box getDY]]]] {
+    lassign $span low high
+    set closed_low [expr {$reach == 0 ? $channel_ends : $reach}]
+    set closed_high [expr {$low == [$west_box getDY] ? $low - $channel_ends : $low}]
+    if {$closed_high > $closed_low} {
+      set closed [list [$west_box xMax] [expr {$bottom + $closed_low}] [$east_box xMin] \
+        [expr {$bottom + $closed_high}]]
+      odb::dbBlockage_create $block {*}$closed
+      lappend channel_closed $closed
+    }
+    if {$high > $low} {
+      set blockage [odb::dbBlockage_create $block [$west_box xMax] [expr {$bottom + $low}] \
+        [$east_box xMin] [expr {$bottom + $high}]]
+      $blockage setSoft
+    }
+    set reach $high
+  }
+  foreach {low high} [list 0 $channel_ends [expr {[$west_box getDY] - $channel_ends}] [$west_box getDY]] {
+    set blockage [odb::dbBlockage_create $block [$west_box xMax] [expr {$bottom + $low}] \
+      [$east_box xMin] [expr {$bottom + $high}]]
+    $blockage setSoft
+  }
+  puts [format "floorplan: channel u_lane%d to u_lane%d, %.3f um, soft blockage over the bands %s and\
+    the ends, closed elsewhere" $west [expr {$west + 1}] [expr {([$east_box xMin] - [$west_box xMax]) / double($dbu)}] \
+    [lmap span $band_spans {format "%.3f-%.3f" [expr {[lindex $span 0] / double($dbu)}] \
+      [expr {[lindex $span 1] / double($dbu)}]}]]
 }
 
 # Staging row across the middle of the spine, west to east A, C, B, D. A and C hold the low half of
@@ -267,38 +341,33 @@ set tap_master TAPCELL_ASAP7_75t_[lindex $vt_flavors 0]
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Power grid. The lanes' M6 reserved bands carry the top's buses, so they are blocked while
-# the grid is built and opened again after, which keeps M6 straps out of them.
-set m6 [[$db getTech] findLayer M6]
-set band_blocks {}
-set lane_master [$db findMaster fac_lane]
-set covered {}
-foreach box [$lane_master getObstructions] {
-  if {[$box getTechLayer] eq $m6} {
-    lappend covered [list [$box yMin] [$box yMax]]
+# The closed parts of the channels lose their row pieces, with the tap and end cells on them, since
+# the legalizer's row check fails on a cell under a hard blockage.
+set cut_rows 0
+set cut_cells 0
+foreach closed $channel_closed {
+  lassign $closed low_x low_y high_x high_y
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $low_x && [$box xMax] <= $high_x && [$box yMax] > $low_y && [$box yMin] < $high_y} {
+      odb::dbRow_destroy $row
+      incr cut_rows
+    }
   }
-}
-foreach mterm [$lane_master getMTerms] {
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[$box getTechLayer] eq $m6} {
-        lappend covered [list [$box yMin] [$box yMax]]
-      }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_master} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= $low_x && [$box xMax] <= $high_x && [$box yMax] > $low_y && [$box yMin] < $high_y} {
+      odb::dbInst_destroy $inst
+      incr cut_cells
     }
   }
 }
-set bands {}
-set reach 0
-foreach interval [lsort -integer -index 0 $covered] {
-  lassign $interval low high
-  if {$low - $reach > $dbu} {
-    lappend bands [list $reach $low]
-  }
-  set reach [expr {max($reach, $high)}]
-}
-if {[llength $bands] < 2} {
-  error "floorplan: expected two open M6 bands in the lane abstract or their pieces, found [llength $bands]"
-}
+puts "floorplan: $cut_rows row pieces and $cut_cells tap and end cells taken out of the closed channel parts"
+
+# Power grid. The lanes' M6 reserved bands carry the top's buses, so they are blocked while
+# the grid is built and opened again after, which keeps M6 straps out of them.
+set band_blocks {}
 foreach inst $lanes {
   set box [$inst getBBox]
   foreach band $bands {

@@ -50,6 +50,9 @@ puts "place: [registers_to_spine] registers moved from the channels and inner la
 # The scan ports of the outer lanes stand over the channels, which the soft blockage keeps the
 # global placer out of, so their port buffers are put in the channel beside their port. Otherwise
 # each would sit in the spine and its net to the port would run along the die's edge over a lane.
+# The buffers of the top's own scan ports go beside their ports too, once the chains are stitched:
+# stitching puts each at its chain's end, and the net to the port then crossed the spine (r23's
+# first placement: 980 ps at scan_out[100] at SS, whose buffer stood 220 um away).
 set dbu [$block getDbUnitsPerMicron]
 set channels {}
 foreach pair {{u_lane0 u_lane1} {u_lane2 u_lane3}} {
@@ -57,31 +60,40 @@ foreach pair {{u_lane0 u_lane1} {u_lane2 u_lane3}} {
   lappend channels [list [[[$block findInst $west] getBBox] xMax] [[[$block findInst $east] getBBox] xMin]]
 }
 set core [$block getCoreArea]
-set moved 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set inside 0
-  foreach channel $channels {
-    lassign $channel low high
-    if {$x > $low && $x < $high} {
-      set inside 1
+proc buffers_beside_ports {scan} {
+  global block channels core
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$scan} {
+      if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} continue
+    } else {
+      set inside 0
+      foreach channel $channels {
+        lassign $channel low high
+        if {$x > $low && $x < $high} {
+          set inside 1
+        }
+      }
+      if {!$inside} continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set y [expr {[$box yMin] > [$core yMax] ? [$core yMax] - [[$inst getMaster] getHeight] : [$core yMin]}]
+      $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+      $inst setPlacementStatus PLACED
+      incr moved
     }
   }
-  if {!$inside} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set y [expr {[$box yMin] > [$core yMax] ? [$core yMax] - [[$inst getMaster] getHeight] : [$core yMin]}]
-    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
-    $inst setPlacementStatus PLACED
-    incr moved
-  }
+  return $moved
 }
-puts "place: $moved port buffers moved into the channels beside their ports"
+puts "place: [buffers_beside_ports 0] port buffers moved into the channels beside their ports"
 source flow/scripts/scan_stitch.tcl
+puts "place: [buffers_beside_ports 1] scan port buffers moved beside their ports"
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */[join $tie_low /]] 0]
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */[join $tie_high /]] 0]
 

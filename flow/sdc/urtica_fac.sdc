@@ -65,6 +65,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The cells' own slew limit of 320 ps on every pin of the design, so that it also holds at the lanes'
+# input pins, whose timing view gives no limit (r22: 585 ps at u_lane0/in_data[124] at SS, unchecked).
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register [at_mean_arrival cfg_clk]

@@ -1,0 +1,61 @@
+r23 Channel rows, port buffers and slew limits
+==============================================
+
+r23 is a build of the top from its floorplan on the signed-off lane of r14 and the RTL of ``f00f0f1``,
+with the flow changes below, in a build folder of its own. Each change answers a cause that r22's
+sign-off or its reports named.
+
+Changes
+-------
+
+* Floorplan: the two channels between an outer and an inner lane keep rows only level with the lanes'
+  M6 bands and four rows at each end, under a soft blockage. Above, below and between the bands their
+  rows, tap and end cells (654 row pieces, 1,308 cells) are taken out and a hard blockage stands. In
+  r22 four inverters that feed an outer lane's pins sat in a channel at the height of their drivers in
+  the spine, outside the bands. Each net's bounding box then missed the band, and the global router ran
+  it straight over the inner lane through rows without an M6 track (1,059 overflow markers after
+  repair, 137 router violations, the LVS short and the DRC markers of r22's sign-off).
+* Placement: the buffers of all 127 scan inputs and outputs stand beside their ports once the chains
+  are stitched. Stitching puts a top chain's port buffer at the chain's end, and with the slew limit
+  below on the ports, r23's first placement read 980 ps at ``scan_out[100]``, whose buffer stood 220 um
+  from its port.
+* Constraints: ``set_max_transition 320 [current_design]``, the cells' own limit, now covers every pin,
+  the lanes' pins and the ports among them. The lane's timing view gives its pins no limit, so r22 had
+  unchecked slews of up to 993 ps at ``u_lane0/in_northwest[24]`` and 585 ps at ``u_lane0/in_data[124]``
+  (153 lane pins over 320 ps at SS on its final database, read with the limit added).
+* ECO: slew and load are repaired on the extracted routes after the flavor swaps, with 10% in hand. The
+  flavor swaps take every path within 5 ps of failing at SS (r22: +1.0 ps after the swaps, -2.8 ps once
+  extracted), and the hold buffers keep 10 ps in hand (r22: a lane output 4.5 ps worse in flat timing
+  than on the lane's view).
+* Clock tree: a leaf buffer whose registers or lockup latches lie more than 50 um away gets a copy
+  beside them on the same input net (r22: ``u_out_slice.skid_q[512]`` and its lockup latch 148 um from
+  the rest of their gated leaf, 108.7 ps of clock slew at TT). Six leaves were split.
+
+Floorplan to global routes
+--------------------------
+
+.. code-block:: none
+
+   floorplan: channel u_lane0 to u_lane1, 11.664 um, soft blockage over the bands 29.755-57.563 87.968-115.775 and the ends, closed elsewhere
+   floorplan: 654 row pieces and 1308 tap and end cells taken out of the closed channel parts
+   place: 84 port buffers moved into the channels beside their ports
+   place: 254 scan port buffers moved beside their ports
+   func     setup worst slack 42.4 ps, total negative slack 0.0 ps (slow corner)
+   func     slew, capacitance and fanout violations 0, 0, 0
+   cells 53012, cell area 7957.7 um2, SLVT 0.0%
+   clock leaves: 6 buffers copied beside their far sinks
+   hold buffers 6887, 502.1 um2, 5.57% of 9017.6 um2 standard cell area
+   slow corner: 1632 port registers from 483.1 ps (stage_bist_rdata[131]_reg/CLK) to 553.5 ps (u_compactor.u_window.g_row[5].g_word[10].word_q[28]_reg/CLK), register mean 524.0 ps, worst offset 40.9 ps
+   func     slow setup worst slack    -2.2 ps, hold worst slack     7.3 ps
+   func     fast setup worst slack   186.9 ps, hold worst slack    -2.1 ps
+   global route overflow markers 350
+   func slow setup worst slack -61.1 ps, hold worst slack -6.5 ps (global routes)
+   func fast setup worst slack 130.8 ps, hold worst slack -20.1 ps (global routes)
+   func slow setup worst slack -19.9 ps, hold worst slack -38.4 ps (global routes, repaired)
+   func fast setup worst slack 204.1 ps, hold worst slack -19.6 ps (global routes, repaired)
+
+Placement gives +42.4 ps (r22: +88.4 ps) with no slew miss, for 133 um2 more cells (7,957.7 against
+7,824.6 um2): the repair now buffers the lanes' inputs and the scan ports. After the repair on the
+global routes 370 overflow markers remain (r22: 1,059), 366 of them at a usage of 5 against 4 in band
+rows and 3 in gcells of no capacity (r22: 853). Setup on the repaired global routes is -19.9 ps (r22:
+-33.2 ps).

@@ -37,6 +37,13 @@ the scan, TAP and BIST simulations pass on the final netlists. The integration n
   routing, LVS and DRC through 137 router violations on four nets that cross the inner lanes outside
   their M6 bands. The target check, the scan flush through all 43 top chains and the capture simulation
   pass. Flat timing gives sign-off's -2.8 ps setup and -1.8 ps hold at FF on a lane output.
+- Top, r23 (the flow of this commit, built from the floorplan, in progress;
+  [runs/r23_channel_rows.rst](runs/r23_channel_rows.rst)): the outer channels have rows only level with
+  the lanes' M6 bands and at their ends, every scan port's buffer stands beside its port, the slew limit
+  covers the lanes' pins and the ports, the ECO repairs slew on the extracted routes and keeps margins
+  for setup (5 ps) and hold (10 ps), and a clock leaf's far registers get a copy of its buffer. Its
+  global routes keep 370 overflow markers after repair (r22: 1,059), 3 of them in gcells of no
+  capacity, and setup on them is -19.9 ps at SS after repair (r22: -33.2 ps).
 
 **RTL freeze.** The RTL was frozen at commit `45f34fa`. Seven changes to the spine followed, each for a
 miss in the reports: the output slice's skid select is registered, the staging pair select is kept as
