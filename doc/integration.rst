@@ -20,7 +20,9 @@ port, TAP, clocks, resets, test controls and scan inputs are on the north edge, 
 scan outputs on the south edge. Within each group below the pins are spread evenly, buses in ascending bit
 order from west to east. On the south edge each output word's 32 data bits are followed by its four
 ``m_axis_tkeep`` bits. The positions below are read from the abstract that the hand-off (r18) wrote from the
-final database of r15. The pin plan has not changed since r11.
+final database of r15. The pin plan has not changed since r11, but the die has been 1.296 um wider since
+r21, so the positions of the current top differ from these by up to that much; they are to be read again
+from the abstract of the database that closes the top.
 
 .. list-table:: Signal pins, centres in um from the west edge
    :header-rows: 1
@@ -239,11 +241,11 @@ its clock port. For each clock, the constraints take as the reference of all inp
 register clock pin nearest to the mean arrival over all registers of that clock. Before the clock tree is
 built, the mean is zero.
 
-On the final database of r15, with extracted parasitics, the clocks reach their registers at the mean
-times below after their ports. The hand-off constraints of r18, which write these times into each file,
-and the sign-off of r15 give the same figures.
+On the final database of r22, with extracted parasitics, the clocks reach their registers at the mean
+times below after their ports, as r22's sign-off gives them. The hand-off constraints write these times
+into each file (r18 and r20 checked that they give the flow's slacks).
 
-.. list-table:: Mean clock arrival at the registers (r15, final database)
+.. list-table:: Mean clock arrival at the registers (r22, final database)
    :header-rows: 1
 
    * - Clock
@@ -251,21 +253,20 @@ and the sign-off of r15 give the same figures.
      - TT
      - FF
    * - ``clk``
-     - 572.0 ps
-     - 422.3 ps
-     - 339.6 ps
+     - 548.5 ps
+     - 410.9 ps
+     - 333.5 ps
    * - ``cfg_clk``
-     - 140.6 ps
-     - 103.0 ps
-     - 82.2 ps
+     - 100.9 ps
+     - 73.8 ps
+     - 58.8 ps
    * - ``jtag_tck``
-     - 139.7 ps
-     - 103.4 ps
-     - 84.2 ps
+     - 111.9 ps
+     - 81.2 ps
+     - 64.8 ps
 
-Sign-off requires the clock of each port register to be within 50 ps of the mean at SS. The port
-registers of r15 spread to 63.3 ps from the mean, and the top does not meet this limit yet (see
-`Known limits`_).
+Sign-off requires the clock of each port register to be within 50 ps of the mean at SS. On r22 one
+register is 50.02 ps from the mean and the other 1,634 are within it (see `Known limits`_).
 
 The chip registers that connect to the engine ports must therefore be clocked in step with the engine
 registers, that is, by the mean arrival after the engine clock port. The path in the chip from its
@@ -307,8 +308,8 @@ section Floorplan. The limits hold at the power of the bench run ``workload``.
    * - top
      - the bumps
      - 1.8%
-     - 1.38% (9.66 mV, on VSS), estimate
-     - r15, sign-off of the final database
+     - 1.45% (10.1 mV), estimate
+     - r22, sign-off of the final database
 
 The sign-off solver draws the current of each lane from the middle of its supply pins. The worst point
 of the top therefore always lies at the centre of a lane (r12).
@@ -326,13 +327,13 @@ Power
      - 34.6 mW, estimate
      - r14, sign-off
    * - top, its own cells and macros
-     - 93.8 mW, estimate
-     - r15, sign-off of the final database
+     - 87.8 mW, estimate
+     - r22, sign-off of the final database, less four lanes
    * - engine, the top and four lanes
-     - 232.1 mW, estimate
-     - sum of the two rows above
+     - 226.1 mW, estimate
+     - r22, sign-off of the final database, each lane counted with the 34.6 mW of its own run
    * - engine at 1.25 times the incompressible stream
-     - 290.2 mW, estimate
+     - 282.6 mW, estimate
      - 1.25 times the row above
 
 The run ``workload`` streams incompressible data at full rate. Sign-off adds 3 mW for each
@@ -341,9 +342,9 @@ views only, and both figures are therefore estimates. Each is the mean over the 
 which includes start-up and drain around the full-rate stream. The power while streaming is higher than
 the figure.
 
-The sign-off of the top counts the four lanes at zero, because their timing views carry no power. The
-engine figure therefore adds the sign-off figure of the lane four times. The lane figure comes from the
-bench run ``workload`` of the lane. The supply is specified at 1.25 times the power of the incompressible
+The sign-off of the top counts each lane with the power of the lane's own sign-off run (34.58 mW), since
+the lanes' timing views carry no power, so its figure is that of the engine. The top's own figure is that
+less four lanes. The lane figure comes from the bench run ``workload`` of the lane. The supply is specified at 1.25 times the power of the incompressible
 stream, which is given in the last row.
 
 Scan

@@ -59,3 +59,42 @@ Placement gives +42.4 ps (r22: +88.4 ps) with no slew miss, for 133 um2 more cel
 global routes 370 overflow markers remain (r22: 1,059), 366 of them at a usage of 5 against 4 in band
 rows and 3 in gcells of no capacity (r22: 853). Setup on the repaired global routes is -19.9 ps (r22:
 -33.2 ps).
+
+Detailed routing
+----------------
+
+The detailed router ended with no violation, after six iterations (r22: 120 after thirty), in 2 h 4 min
+for the whole stage at 14 threads and 29.4 GB.
+
+.. code-block:: none
+
+   violations by iteration: 22053 3317 2319 137 61 0
+   route 7418.22 s 29439548 kB
+   detailed route violations 0
+   func     slow setup worst slack   -74.6 ps, hold worst slack   -41.0 ps   (extracted)
+   func     fast setup worst slack   201.8 ps, hold worst slack   -18.6 ps
+
+.. image:: pictures/top_r23_route.png
+   :width: 900
+
+On the extracted routes 176 endpoints miss setup at SS, and 256 miss hold at SS. Grouped by start and
+end:
+
+.. code-block:: none
+
+   start u_compactor.u_pack.bitmap_valid_q[*]_reg/QN                              140 worst -74.6
+   start scan_in[*]                                                                 3 worst -47.5
+   start s_axis_tvalid                                                             17 worst -31.3
+   start u_staging.take_pair_q_reg/QN                                               3 worst -22.6
+   end u_compactor.pack_data[*]_reg/D                                           140 worst -74.6
+   end u_lane0/scan_in[*]                                                         2 worst -47.5
+   end u_in_slice.g_word[*].u_main_gate.u_icg/ENA                                10 worst -31.3
+   hold u_staging.g_macro[1].u_sram.u_mem/rd_out[212] -> stage_bist_rdata[468]_reg/D -41.0
+
+The pack stage's worst path is launched 130 ps after its capture. Its launching register hangs on a
+leaf buffer 89.6 ps behind a wire buffer that the tree builder put on a 90 um clock net
+(``wire11184``, ``clkbuf_leaf_77_clk_regs``), while the capturing register's gated tree arrives early.
+The hold misses at SS are the staging BIST capture registers of ``g_macro[1]``: the SRAM's read data
+(196 ps after its clock, typical view with 10% derate) reaches them before their gated tree does. The
+repair on the global routes had already left -38.4 ps there after its second global route. The ECO
+follows.

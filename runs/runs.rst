@@ -537,3 +537,14 @@ from the clock tree and global routing on, so those columns are empty until then
      -
      -
      - :doc:`r23_channel_rows`
+   * - r23
+     - top
+     - detailed route
+     - -74.6
+     -
+     - -41.0 (SS), -18.6 (FF)
+     - 350 markers
+     - 0
+     -
+     -
+     - :doc:`r23_channel_rows`

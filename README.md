@@ -7,7 +7,7 @@ AXI4-Stream output. The top `urtica_fac` holds four copies of the hardened lane 
 a central spine with the distributor, the output compactor, a 512-beat staging FIFO, a length table, the
 register port, memory BIST and an IEEE 1149.1 TAP. There are 21 SRAM macros.
 
-![routed top with its four lanes (r22)](runs/pictures/top_r22_route.png)
+![routed top with its four lanes (r23)](runs/pictures/top_r23_route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst)
@@ -43,7 +43,10 @@ the scan, TAP and BIST simulations pass on the final netlists. The integration n
   covers the lanes' pins and the ports, the ECO repairs slew on the extracted routes and keeps margins
   for setup (5 ps) and hold (10 ps), and a clock leaf's far registers get a copy of its buffer. Its
   global routes keep 370 overflow markers after repair (r22: 1,059), 3 of them in gcells of no
-  capacity, and setup on them is -19.9 ps at SS after repair (r22: -33.2 ps).
+  capacity, and setup on them is -19.9 ps at SS after repair (r22: -33.2 ps). The detailed router
+  ends with no violation after six iterations (r22: 120 after thirty). On the extracted routes, before
+  the ECO, setup is -74.6 ps at SS on the pack stage, behind a late leaf of the tree, and hold -41.0 ps at
+  SS on the staging BIST capture registers of `g_macro[1]`.
 
 **RTL freeze.** The RTL was frozen at commit `45f34fa`. Seven changes to the spine followed, each for a
 miss in the reports: the output slice's skid select is registered, the staging pair select is kept as
