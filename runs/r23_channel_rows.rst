@@ -98,3 +98,23 @@ The hold misses at SS are the staging BIST capture registers of ``g_macro[1]``: 
 (196 ps after its clock, typical view with 10% derate) reaches them before their gated tree does. The
 repair on the global routes had already left -38.4 ps there after its second global route. The ECO
 follows.
+
+ECO, before its detailed route
+------------------------------
+
+The ECO's edits on the extracted routes, each figure on extracted values for the untouched nets and
+placement estimates for the changed ones:
+
+.. code-block:: none
+
+   eco: threshold round 1, 191 paths within the margin at SS, 656 cells swapped, worst slack now 8.7 ps
+   eco: hold flavor round 1, 126 endpoints missing hold at FF over capture/func/shift, 47 cells to RVT, 0 of them back
+   func slow setup worst slack 8.7 ps, hold worst slack -41.0 ps (slew and load repaired, 57 pins over the slew limit)
+   func slow setup worst slack 8.7 ps, hold worst slack 10.0 ps (hold buffers, placement estimate for their nets)
+   func fast setup worst slack 208.9 ps, hold worst slack 10.0 ps (hold buffers, placement estimate for their nets)
+   cells changed 669, nets rerouted 1246, 0 of them only for a changed pin list
+
+The flavor swaps take setup from -74.6 to +8.7 ps, and the hold buffers bring hold to the 10 ps margin
+at both corners. The slew repair leaves 57 pins over the limit, which it could not buffer. The detailed
+route of the 1,246 changed nets was still in its first iteration after 30 min, and the ECO's result,
+the final stage and the sign-off of r23 are not recorded here.

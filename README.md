@@ -46,7 +46,9 @@ the scan, TAP and BIST simulations pass on the final netlists. The integration n
   capacity, and setup on them is -19.9 ps at SS after repair (r22: -33.2 ps). The detailed router
   ends with no violation after six iterations (r22: 120 after thirty). On the extracted routes, before
   the ECO, setup is -74.6 ps at SS on the pack stage, behind a late leaf of the tree, and hold -41.0 ps at
-  SS on the staging BIST capture registers of `g_macro[1]`.
+  SS on the staging BIST capture registers of `g_macro[1]`. The ECO's swaps and hold buffers bring
+  these to +8.7 ps setup and +10.0 ps hold on estimates before its detailed route, which had not ended
+  when this was written; r23's ECO result, final stage and sign-off are not recorded.
 
 **RTL freeze.** The RTL was frozen at commit `45f34fa`. Seven changes to the spine followed, each for a
 miss in the reports: the output slice's skid select is registered, the staging pair select is kept as
