@@ -95,12 +95,14 @@ $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 $(TOP)/stamps/route: $(TOP)/4_cts.odb $(LANE_VIEW_FILES) flow/scripts/5_route.tcl flow/scripts/top_route_setup.tcl flow/sdc/urtica_fac.sdc $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
 	$(stamp)
 
-# The top's detailed routing takes about 29 GB at any thread count and most of the build's time (r11),
-# so it runs alone at a thread count of its own, pinned like the rest.
-TOP_ROUTE_THREADS := 14
+# The top's detailed routing takes about 29 GB at 4 threads and most of the build's time, so it runs
+# alone at a thread count of its own, pinned like the rest. The count reaches the session through
+# THREADS, which load.tcl sets after the command line's -threads: until r25 the route and the ECO ran
+# at the default 4 threads (ORD-0030 in their logs), not at the 14 given here.
+TOP_ROUTE_THREADS := 12
 
 $(TOP)/5_route.odb: $(TOP)/stamps/route
-	$(TOP_PHYS_ENV) OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) /usr/bin/time -f "route %e s %M kB" \
+	$(TOP_PHYS_ENV) THREADS=$(TOP_ROUTE_THREADS) OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) /usr/bin/time -f "route %e s %M kB" \
 	  openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/scripts/5_route.tcl -log $(TOP)/logs/5_route.log > /dev/null \
 	  || (tail -n 20 $(TOP)/logs/5_route.log; false)
 	cat $(TOP)/reports/route_slack.txt
@@ -116,13 +118,13 @@ $(TOP)/reports/%_slack.txt: $(TOP)/%.odb flow/scripts/mode_slack.tcl
 .PHONY: top-eco
 top-eco: $(TOP)/5_eco.odb $(TOP)/reports/5_eco_slack.txt
 
-$(TOP)/stamps/eco: $(TOP)/5_route.odb $(TOP)/5_route.spef $(LANE_VIEW_FILES) flow/scripts/5_eco.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_vt_hold.tcl flow/scripts/eco_clock.tcl \
+$(TOP)/stamps/eco: $(TOP)/5_route.odb $(TOP)/5_route.spef $(LANE_VIEW_FILES) flow/scripts/5_eco.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_vt_hold.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_guides.tcl \
     flow/scripts/top_port_registers.tcl flow/scripts/top_route_setup.tcl \
     flow/sdc/urtica_fac.sdc $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
 	$(stamp)
 
 $(TOP)/5_eco.odb $(TOP)/5_eco.spef &: $(TOP)/stamps/eco
-	$(TOP_PHYS_ENV) OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) /usr/bin/time -f "eco %e s %M kB" \
+	$(TOP_PHYS_ENV) THREADS=$(TOP_ROUTE_THREADS) OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) /usr/bin/time -f "eco %e s %M kB" \
 	  openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/scripts/5_eco.tcl -log $(TOP)/logs/5_eco.log > /dev/null \
 	  || (tail -n 20 $(TOP)/logs/5_eco.log; false)
 	cat $(TOP)/reports/eco_slack.txt

@@ -88,6 +88,20 @@ foreach corner {slow fast} {
 }
 close $handle
 
+# What the swaps leave is repaired by sizing alone, which moves no net's pins to another cell: r24
+# kept -9.5 ps on the estimates after its swaps (a register behind a late clock leaf, and a lockup
+# latch driving three wire buffers into the next chain) and -1.2 ps on the extracted routes. A
+# resized cell's nets are rerouted like every other changed cell's.
+set eco_size_margin 5
+repair_timing -setup -setup_margin $eco_size_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_last_gasp
+set handle [open $out/reports/eco_slack.txt a]
+foreach corner {slow fast} {
+  puts $handle [format "func %s setup worst slack %.1f ps, hold worst slack %.1f ps (setup repaired by sizing)" \
+    $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+close $handle
+
 source flow/scripts/eco_vt_hold.tcl
 set handle [open $out/reports/eco_slack.txt a]
 foreach corner {slow fast} {
@@ -218,13 +232,50 @@ close $handle
 # With no net changed the routing stands as it was.
 set violations -1
 if {[dict size $nets]} {
-  # The global route gives only the nets without wires their guides, with every other net's wires as
-  # obstructions, and the detailed router then routes those nets alone. The incremental global route
-  # had not ended with overflow left (r11).
-  dict for {name net} $nets {
-    grt::add_net_to_route $net
+  # Guides for the rerouted nets come from a full global route of the edited database without its
+  # signal wires, in a session of its own (eco_guides.tcl). Routed with every other net's wires as
+  # obstructions, the global router found the lanes' M6 bands full and ran new crossings straight
+  # over the lanes (r24: 5,287 overflow markers, 399 violations left after 15 iterations). The other
+  # nets keep their wires and the route stage's guides.
+  write_db $out/5_eco_edit.odb
+  set handle [open $out/5_eco_nets.txt w]
+  puts $handle [join [dict keys $nets] \n]
+  close $handle
+  file delete $out/5_eco_guides.txt
+  if {[catch {exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/eco_guides.tcl \
+                -log $out/logs/5_eco_guides.log > /dev/null 2>@1} message]} {
+    error "eco: the guide session failed (see $out/logs/5_eco_guides.log): $message"
   }
-  global_route -congestion_report_file $out/reports/congestion_eco.rpt {*}$global_route_args
+  set tech [ord::get_db_tech]
+  set guided [dict create]
+  set handle [open $out/5_eco_guides.txt]
+  foreach line [split [string trim [read $handle]] \n] {
+    lassign $line name layer via_layer x0 y0 x1 y1
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: guide for $name, which is not in the database"
+    }
+    if {![dict exists $guided $name]} {
+      $net clearGuides
+      dict set guided $name 1
+    }
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box 0
+  }
+  close $handle
+  # a net routed within one gcell may have no guide; every other rerouted net must have one
+  set unguided 0
+  dict for {name net} $nets {
+    if {![dict exists $guided $name] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      puts "eco: no guide for $name"
+      incr unguided
+    }
+  }
+  set handle [open $out/reports/eco_slack.txt a]
+  puts $handle "guides for [dict size $guided] of [dict size $nets] rerouted nets from the full global route, $unguided without"
+  puts $handle [exec grep {^eco guides:} $out/logs/5_eco_guides.log]
+  close $handle
 
   # The router can stop on a pin without an access point (DRT-1231), even on a cell that the ECO did
   # not touch (r11, r13, r14, r15). Only that pin's net is then stripped and routed again, at most four
