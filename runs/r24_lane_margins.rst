@@ -219,29 +219,64 @@ against VDD and VSS (200) and on nets that the ECO made (``net19400``, ``net1947
 straight over the lanes through rows without an M6 track: it takes every routed net's wires as
 obstructions, and in its model they fill the bands.
 
-r24: sign-off, first checks
----------------------------
+r24: sign-off
+-------------
 
-The full sign-off of r24's final database (``signoff run signoff/urtica_fac.toml -j 4``, with the pending
-rows of r22 that stood in r24's build commit) was still running when this was written. Its checks so far:
+The full sign-off of r24's final database (``signoff run signoff/urtica_fac.toml -j 4``, 46 min, with
+the pending rows of r22 that stood in r24's build commit) ended ``SIGNOFF FAIL urtica_fac``:
 
 .. code-block:: none
 
+   SIGNOFF FAIL urtica_fac (not signed off): 22 passed; failed: clocks, record; open: routing, drc, lvs, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
    FAIL  clocks       44 of 45 items passed, 1654 s
            fail pending/*: nothing fails under the pending row urtica_fac:clocks: remove the row
    OPEN  electrical   1 of 25 items passed, 699 s
            fail slew/func/SS: 15 pins over; worst wire10685/A 0.616 ns (at most 0.32), _52641_/A1 0.4388 ns (at most 0.32)
            fail capacitance/func/SS: 1 pins over; worst _52639_/Y 26.47 fF (at most 23.04)
+           fail slew/func/TT: 9 pins over; worst wire10685/A 0.6032 ns (at most 0.32), u_out_slice.skid_q[484]_reg/D 0.3918 ns (at most 0.32)
+           fail slew/func/FF: 9 pins over; worst wire10685/A 0.5996 ns (at most 0.32), u_out_slice.skid_q[484]_reg/D 0.3757 ns (at most 0.32)
    OPEN  slack        94 of 96 items passed, 700 s
            fail setup/func/SS: -0.001242 ns (at least 0), scan_lockup_11_0/Q to stage_bist_rdata[764]_reg/SI; 1 of 23958 endpoints miss, by 0.001242 ns in all
    OPEN  lvs          6 of 7 items passed, 384 s
            fail shorts: 1 shorts: VDD to VSS to lane_bist_fail[14] to net19400
    OPEN  routing      4 of 15 items passed, 1575 s
            fail rules/Metal_Spacing/M6: 158 in .../routing/violations.txt: inst:u_lane1 and net19473 at 137.546 25.916 um, ...
+           fail rules/Short/M6: 277 in .../routing/violations.txt: VDD and lane_bist_fail[14] at 416.183 25.744 um, ...
+           fail shorts: 26 shorts: VSS to out_bitmap[1] on M6 at 112.038 19.920 um, VDD to out_bitmap[11] on M6 at 112.950 20.304 um, ...
+   OPEN  drc          3 of 6 items passed, 2757 s
+           fail rule/M5.AUX.3: 14 of 'M5 may not bend' at (413.24, 25.19) in urtica_fac, ...
+           fail rule/M6.AUX.3: 16 of 'M6 may not bend' at (413.32, 25.22) in urtica_fac, ...
+           fail rule/M7.S.1: 4 of 'Min. horizontal spacing between M7 : 32nm' at (446.43, 28.28) in urtica_fac, ...
+   FAIL  record       20 of 22 items passed, 0 s
+           fail cell_area_um2: 9021.3, recorded as 8801.3 (within 176)
+           fail wire_length_um: 8.7293e+05, recorded as 1.0257e+06 (within 2.05e+04)
+   figures: ... cell_area_um2=9021.3 wire_length_um=8.7293e+05 power_mw=227.56 setup_slack_ns=-0.001242 hold_slack_ns=0.002747 ...
 
-Clocks pass: every port register lies within 50 ps of the mean and every clock pin under 60 ps at TT
-(r23: 60.5 ps and 69.7 ps). Slew is down to 15 pins at SS (r23: 73). Setup misses by 1.2 ps on one
-scan endpoint, and hold passes. Routing and LVS fail on the ECO's 399 router violations (the short runs
-through ``net19400``). Equivalence, crossings, power, drop, grid, gatesim, macros, constrained,
-exceptions, sdc, bench, coverage and rtl pass. The rest of the run and the own checks are not recorded
-here.
+Passing: size, structure, placement, design, crossings, equiv, power (227.6 mW), bench, grid,
+parasitics, corners, ir, coverage, macros, gatesim, constrained, exceptions, sdc, rtl, mutants, levels
+and goals. Clocks fail only on the stale pending row: every port register lies within 50 ps of the
+mean and every clock pin under 60 ps at TT (r23: 60.5 ps and 69.7 ps). Record fails against the
+figures of r22 that stood in r24's build commit; against r23's, recorded since, both lie within their
+bands.
+
+Every routing, LVS and DRC miss lies on the 13 nets that carry the ECO's 399 router violations
+(``lane_bist_fail[14]``, ``out_bitmap[1]``, ``out_bitmap[11]`` and ten nets that the ECO made). The worst
+slew pin is one of them: ``net19400`` runs from ``wire19961`` at the spine's east edge to ``wire10685`` in
+the east channel, 100 um apart, and its detour gave it 59.6 fF of wire (read on sign-off's SS
+parasitics). The setup miss is a scan path from a lockup latch of the staging BIST capture tree
+(``DLLx1``, RVT, which the ECO's flavor swaps leave alone as a sequential cell) through three wire
+buffers into the first flop of the next chain.
+
+Own checks on r24's final database (``make top-targets``, ``top-scan-flush``, ``top-capture``,
+``flat-timing``, each with its bad input): the targets, the scan flush through the 43 chains and the
+capture simulation pass, and each bad input fails. Flat timing:
+
+.. code-block:: none
+
+   func     slow setup worst slack    -1.2 ps, hold worst slack     5.0 ps, 0 drivers unannotated
+   func     fast setup worst slack   196.6 ps, hold worst slack     2.7 ps, 0 drivers unannotated
+   shift    slow setup worst slack  3316.8 ps, hold worst slack     5.0 ps, 0 drivers unannotated
+   capture  slow setup worst slack   916.8 ps, hold worst slack     5.0 ps, 0 drivers unannotated
+
+Flat timing now reads what sign-off reads on the lanes' views (-1.2 ps setup at SS, on the same scan
+endpoint; r23: -15.8 ps through the die-edge margin), and hold passes in every mode at SS and FF.

@@ -583,12 +583,12 @@ from the clock tree and global routing on, so those columns are empty until then
      - :doc:`r24_lane_margins`
    * - r24
      - top
-     - timing ECO (third run), final
+     - timing ECO (third run), final, full sign-off
      - -1.2
-     -
+     - -1.2
      - +5.0 (SS), +2.7 (FF)
      -
      - 399 (router)
-     -
-     -
+     - 64,035 (final)
+     - 9,021
      - :doc:`r24_lane_margins`
