@@ -109,20 +109,33 @@ include flow/handoff.mk
 include flow/targets.mk
 include flow/scan.mk
 
-# Both levels from a clean checkout to GDS, then the flow's own checks with their bad inputs, the
-# hand-off views and sign-off. Each sign-off run is made whatever the other gives, and the target
-# fails if either fails.
+# Both levels from a clean checkout to GDS, the flow's own checks with their bad inputs, the hand-off
+# package and sign-off. The lane's sign-off runs beside the top's flow, and the top's beside the own
+# checks and the hand-off; the top's starts once the lane's has ended, since its 'levels' check reads
+# the lane's report. Each sign-off run is made whatever the rest gives, and the target fails if any
+# part fails. SIGNOFF_FLAGS=--release applies the release bars to both runs. Each run's output is
+# kept in build/signoff/NAME.txt.
 .PHONY: signoff
 SIGNOFF_OUT := build/signoff
+SIGNOFF_FLAGS ?=
+SIGNOFF_LANE_CORES := 2
+SIGNOFF_TOP_CORES := 4
 signoff:
-	$(MAKE) lane-final lane-views top-final
+	$(MAKE) lane-final lane-views
+	@mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(SIGNOFF) run signoff/fac_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_LANE_CORES) --out $(SIGNOFF_OUT)/fac_lane \
+	  > $(SIGNOFF_OUT)/fac_lane.txt 2>&1 & lane=$$!; \
+	$(MAKE) top-final || status=1; \
+	wait $$lane || status=1; \
+	$(SIGNOFF) run signoff/urtica_fac.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/urtica_fac \
+	  > $(SIGNOFF_OUT)/urtica_fac.txt 2>&1 & top=$$!; \
 	$(MAKE) -k LANE_FLUSH_DB=$(LANE)/6_final.odb TOP_FLUSH_DB=$(TOP)/6_final.odb \
 	  lane-check lane-check-fault lane-targets lane-targets-fault lane-scan-flush lane-scan-flush-fault \
-	  top-targets top-targets-fault top-scan-flush top-scan-flush-fault top-capture top-capture-fault reset-check reset-check-fault \
-	  flat-timing flat-timing-fault handoff
-	status=0; \
-	$(SIGNOFF) run signoff/fac_lane.toml --out $(SIGNOFF_OUT)/fac_lane || status=1; \
-	$(SIGNOFF) run signoff/urtica_fac.toml --out $(SIGNOFF_OUT)/urtica_fac || status=1; \
+	  top-targets top-targets-fault top-scan-flush top-scan-flush-fault top-capture top-capture-fault \
+	  reset-check reset-check-fault flat-timing flat-timing-fault handoff || status=1; \
+	wait $$top || status=1; \
+	tail -n 1 $(SIGNOFF_OUT)/fac_lane.txt $(SIGNOFF_OUT)/urtica_fac.txt; \
 	exit $$status
 
 # checks run on every merge
