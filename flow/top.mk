@@ -118,7 +118,7 @@ $(TOP)/reports/%_slack.txt: $(TOP)/%.odb flow/scripts/mode_slack.tcl
 .PHONY: top-eco
 top-eco: $(TOP)/5_eco.odb $(TOP)/reports/5_eco_slack.txt
 
-$(TOP)/stamps/eco: $(TOP)/5_route.odb $(TOP)/5_route.spef $(LANE_VIEW_FILES) flow/scripts/5_eco.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_vt_hold.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_guides.tcl \
+$(TOP)/stamps/eco: $(TOP)/5_route.odb $(TOP)/5_route.spef $(LANE_VIEW_FILES) flow/scripts/5_eco.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_vt_hold.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_guides.tcl flow/scripts/eco_slew.tcl \
     flow/scripts/top_port_registers.tcl flow/scripts/top_route_setup.tcl \
     flow/sdc/urtica_fac.sdc $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
 	$(stamp)

@@ -122,6 +122,13 @@ foreach corner {slow fast} {
     $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] [sta::max_slew_violation_count]]
 }
 close $handle
+source flow/scripts/eco_slew.tcl
+set handle [open $out/reports/eco_slack.txt a]
+foreach corner {slow fast} {
+  puts $handle [format "func %s setup worst slack %.1f ps, hold worst slack %.1f ps (%d buffers at the drivers of %d pins left over their slew or load limit)" \
+    $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] $eco_slew_count [llength $eco_slew_before]]
+}
+close $handle
 
 # After the flavor swaps and the slew repair only hold buffers are added, on the few endpoints left
 # (r14: 9 over the hold modes at FF), because the resizer's setup changes need more detailed routing
