@@ -592,3 +592,14 @@ from the clock tree and global routing on, so those columns are empty until then
      - 64,035 (final)
      - 9,021
      - :doc:`r24_lane_margins`
+   * - r25
+     - top
+     - timing ECO on r24's route, final, full sign-off
+     - +6.2
+     - 0
+     - +2.8 (SS), +2.8 (FF)
+     - 25 markers (ECO guides)
+     - 0
+     - 64,035 (final)
+     - 9,022
+     - :doc:`r25_eco_guides`
