@@ -28,9 +28,13 @@ set eco_slew_nets [dict create]
 set eco_slew_count 0
 set eco_slew_before [eco_slew_violators]
 foreach name $eco_slew_before {
+  # A flattened register's name matches with its brackets escaped, a bus pin of a block as printed.
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {$pin eq ""} {
-    lappend eco_slew_lines "eco: slew at $name, not a cell pin, left"
+    set pin [get_pins -quiet $name]
+  }
+  if {$pin eq ""} {
+    lappend eco_slew_lines "eco: slew at $name, no pin of that name found, left"
     continue
   }
   set net [get_nets -quiet -of_objects $pin]
