@@ -7,7 +7,7 @@ AXI4-Stream output. The top `urtica_fac` holds four copies of the hardened lane 
 a central spine with the distributor, the output compactor, a 512-beat staging FIFO, a length table, the
 register port, memory BIST and an IEEE 1149.1 TAP. There are 21 SRAM macros.
 
-![routed top with its four lanes (r23)](runs/pictures/top_r23_route.png)
+![final top with its four lanes (r25)](runs/pictures/top_r25_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst)
@@ -18,39 +18,38 @@ and the scan test protocol in [doc/test_protocol.rst](doc/test_protocol.rst). Ru
 
 The lane partition is signed off; the top is not. Lane figures come from run r14, a build of the
 lane's inputs as they stand since commit `33eb57f`, made and signed off in a build folder of its own.
-Top figures come from run r23, built at `00d1e95` (whose stage inputs equal `949b9eb`'s) on that lane
-with the RTL of `f00f0f1`, from the floorplan through the timing ECO, the final stage and a full
-sign-off (`SIGNOFF FAIL urtica_fac`), and the own checks on its final database. The hand-off package was
-built from r15's final databases (r18) and again from r20's, where its constraints give the flow's
-slacks at both levels and the scan, TAP and BIST simulations pass on the final netlists. The
-integration notes (doc/integration.rst) give r23's pins, clock arrivals, drop, power and open items.
-Bench figures come from the RTL at `f00f0f1`.
+Top figures come from run r25: r24's routed database (r23's clock tree, built at `00d1e95`, whose stage
+inputs equal `949b9eb`'s, routed with the route setup of `219262c` at 4 threads), taken through the
+timing ECO of `ec7f509`, the final stage, a full sign-off (`SIGNOFF FAIL urtica_fac`, with one class
+open) and the own checks on its final database. The hand-off package was built from r15's final
+databases (r18) and again from r20's, where its constraints give the flow's slacks at both levels and
+the scan, TAP and BIST simulations pass on the final netlists. The integration notes
+(doc/integration.rst) give r23's pins, clock arrivals, drop, power and open items. Bench figures come
+from the RTL at `f00f0f1`.
 
 - Lane: `SIGNOFF PASS fac_lane`, 27 checks (r14), and 29 checks on the same databases with the RTL of
   `7dcfd1e`, for the top's `levels`: slack in all four modes at SS and FF (+65.1 ps setup
   at SS, +8.1 ps hold at FF), static drop, DRC, LVS, equivalence, crossings, gatesim, coverage and mutants
   among them. Its abstract and its three timing views, one corner a session, are what the top is built on.
-- Top, r23 (final database, [runs/r23_channel_rows.rst](runs/r23_channel_rows.rst)): setup and hold
-  pass in all four modes at every corner (+3.6 ps setup and +3.9 ps hold at SS), and so do routing, LVS,
-  DRC, static drop (1.33%), gatesim, equivalence, crossings, bench, coverage and mutants. Two classes
-  stay open: slew (73 pins over 320 ps at SS, worst 541.8 ps) on nets that the routers ran round the
-  inner lanes through the 2.16 um margin between a lane and the die's edge, and clocks (port-register
-  skew up to 60.5 ps against 50 on 5 registers at SS, clock slew 69.7 ps against 60 on 14 pins at TT).
-  The ECO's detailed router left 204 violations of its own count, which sign-off's sampled tiles did not
-  meet. The target check, the scan flush through all 43 top chains and the capture simulation pass;
-  flat timing reads -15.8 ps setup at SS on a scan input through that margin, and passes hold.
-- Top, r24 (the flow of this commit, routed again from r23's clock tree;
-  [runs/r24_lane_margins.rst](runs/r24_lane_margins.rst)): the margins are blocked on M1 to M6, and the
-  global router gets the lanes' M6 bands at their full capacity, which its rule for transition layers
-  had halved above the lanes' M5 obstruction. The ECO mends clock leaves for slew and port-register
-  skew on the extracted routes. The first global route keeps 7 overflow markers (r23: 350), and the
-  detailed router ends with no violation in 1 h 33 min (r23: 2 h 4 min). After the ECO, setup is
-  -1.2 ps and hold +5.0 ps at SS and +2.7 ps at FF on the extracted routes, and the slew repair leaves
-  10 pins over the limit on estimates (r23: 57). The ECO's detailed route stopped after its 15
-  iterations with 399 violations, nearly all over the inner lanes, on new crossings that its global
-  route had run outside the bands. The first checks of r24's full sign-off (the rest not recorded):
-  clocks pass (r23: 60.5 ps skew and 69.7 ps slew), slew 15 pins over at SS (r23: 73), setup -1.2 ps
-  on one scan endpoint, hold passes, and routing and LVS fail on the ECO's router violations.
+- Top, r25 (final database, [runs/r25_eco_guides.rst](runs/r25_eco_guides.rst)): setup and hold pass in
+  all four modes at every corner (+6.2 ps setup at SS, +2.75 ps hold), and so do routing, LVS and DRC,
+  clocks (port-register skew 41.8 ps at SS against 50, clock slew 51.3 ps at TT against 60), static drop
+  (1.45%), equivalence, crossings, gatesim, power, bench, coverage, mutants, levels, goals and record.
+  One class stays open: slew, 10 pins over 320 ps at SS (worst 437.7 ps), 5 at TT and FF, and one
+  driver over its load limit, on three nets whose routes detour in the spine's east side band. The
+  own checks pass on its final database: targets, the scan flush through all 43 chains, the capture
+  simulation and flat timing (+4.5 ps setup at SS, +2.8 ps hold), each bad input failing.
+- The ECO of r25 takes its guides for the rerouted nets from a full global route of the edited
+  database without its wires (r24's ECO, routing them among the routed wires, found the lanes' M6
+  bands full and left 399 router violations over the lanes), repairs by sizing what the flavor swaps
+  leave, and runs at 12 threads (the route and the ECO had run at 4, whatever their settings said): it
+  took 37 min (r24: 1 h 35 min) and its detailed route ended with no violation.
+- Since `1aad951` the ECO puts one strong buffer at the driver of each net that repair_design leaves
+  over its slew or load limit (`eco_slew.tcl`); on r25's ECO database it left none on the estimates.
+  No sign-off has measured it yet.
+- `make signoff` runs the lane's sign-off beside the top's flow and the top's beside the own checks and
+  the hand-off; `SIGNOFF_FLAGS=--release` applies the release bars. It has not yet ended from a clean
+  checkout, so release 1.0 has not been made.
 
 **RTL freeze.** The RTL was frozen at commit `45f34fa`. Seven changes to the spine followed, each for a
 miss in the reports: the output slice's skid select is registered, the staging pair select is kept as
@@ -72,22 +71,22 @@ with its cell area. A later RTL change needs a reason from a report, a review fi
 | lane DRC, LVS, routing | no violation | none | sign-off, r14 |
 | lane cells | planned 23,000 | 21,418 synthesis, 24,995 placed | sign-off, r14 |
 | lane outline and utilization | 1.5:1 at 46% | 97.0 x 145.5 um, 46.06% at the floorplan | r09 |
-| top setup, four modes, SS and FF | 0 ps or more | +3.6 ps at SS | sign-off, r23 (final, after the ECO) |
-| top hold, four modes, SS and FF | 0 ps or more | met in all four modes, +3.9 ps at SS | sign-off, r23 |
-| top routing | no violation | none in sign-off's tiles; 204 left by the ECO's detailed router | sign-off, r23 |
-| top static IR drop | at most 1.8% | 1.33% (9.3 mV) | sign-off, r23 (estimate, typical-only SRAM views) |
-| top slew | at most 320 ps | 73 pins over at SS, worst 541.8 ps | sign-off, r23 |
-| top clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | 60.5 ps on 5 registers at SS, 69.7 ps on 14 pins | sign-off, r23 |
-| top flat timing, lanes' netlists and parasitics | 0 ps or more | -15.8 ps setup at SS, +3.9 ps hold at SS | `make flat-timing`, r23 |
+| top setup, four modes, SS and FF | 0 ps or more | +6.2 ps at SS | sign-off, r25 (final, after the ECO) |
+| top hold, four modes, SS and FF | 0 ps or more | met in all four modes, +2.75 ps | sign-off, r25 |
+| top routing | no violation | none; the ECO's detailed router ended with none | sign-off, r25 |
+| top static IR drop | at most 1.8% | 1.45% (10.1 mV) | sign-off, r25 (estimate, typical-only SRAM views) |
+| top slew | at most 320 ps | 10 pins over at SS, worst 437.7 ps, and one driver over its load limit | sign-off, r25 |
+| top clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | 41.8 ps at SS, 51.3 ps | sign-off, r25 |
+| top flat timing, lanes' netlists and parasitics | 0 ps or more | +4.5 ps setup at SS, +2.8 ps hold | `make flat-timing`, r25 |
 | top cells at synthesis (lanes as blocks) | planned about 49,000 (first synthesis), bar 98,000 | 50,521 | sign-off, r23 |
-| top die and channels | about 620 x 150 um, channels at most 12 um | 620.1 x 149.9 um, widest channel 11.678 um | own target check, r23 |
+| top die and channels | about 620 x 150 um, channels at most 12 um | 620.1 x 149.9 um, widest channel 11.678 um | own target check, r25 |
 | outline at RTL freeze (goal) | lane at most 14,200 um2, top at most 93,000 um2 | 14,122 um2, 92,927 um2 | sign-off goals, r14 (lane) and r23 (top) |
-| SLVT share | at most 28% of instances | lane 0.69%, top 1.58% | own target check, r09 and r23 |
-| hold buffers | under 10% of cell area | lane 3.62%, top 6.70% | own target check, r09 and r23 |
-| scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 250 to 251 (0.40%), all shifted on the final netlists | own target check and scan flush, r09 and r23 |
+| SLVT share | at most 28% of instances | lane 0.69%, top 1.42% | own target check, r09 and r25 |
+| hold buffers | under 10% of cell area | lane 3.62%, top 6.94% | own target check, r09 and r25 |
+| scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 250 to 251 (0.40%), all shifted on the final netlists | own target check and scan flush, r09 and r25 |
 | line and branch coverage | at least 90% | lane 100% and 100%, top 99.7% and 98.6% (RTL of `f00f0f1`) | `signoff --only coverage` (also in CI) |
 | mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 17 (r12); top 26 and 19 (RTL of `f00f0f1`) | `signoff --only mutants` in CI |
-| top DRC, LVS | no violation | none | sign-off, r23 |
+| top DRC, LVS | no violation | none | sign-off, r25 |
 
 ## Build and test
 
@@ -115,7 +114,7 @@ Stages, each saving its database under `build/` and rerunning when the content o
 | `top-synth` `top-floorplan` `top-place` `top-cts` `top-route` `top-eco` `top-final` | top databases, the timing ECO on the routed top, and the GDS with the lane merged |
 | `flat-timing` | both netlists with their parasitics in `sta`, four modes at SS and FF |
 | `handoff` | GDS, netlists, SPEF, LEF and Liberty by corner, standalone constraints by mode and corner, chain definitions in JSON, the test protocol and the netlist simulations' logs, for both levels (doc/handoff.rst) |
-| `signoff` | every level from a clean checkout to GDS, the own checks below with their bad inputs, the hand-off and `signoff run` at both levels |
+| `signoff` | every level from a clean checkout to GDS, the own checks below with their bad inputs, the hand-off and `signoff run` at both levels (`SIGNOFF_FLAGS=--release` for the release bars; each run's output in `build/signoff/NAME.txt`) |
 
 Own checks of what sign-off does not measure, each with a `-fault` twin that must fail on a planted
 defect: `lane-check` (floorplan), `lane-targets` and `top-targets` (SLVT share, hold-buffer area, clock
@@ -123,13 +122,13 @@ arrivals, chain balance, lockups, pin edges, channels, layers), `lane-scan-flush
 (shift through every chain in Icarus; in CI on the placed lane, in `make signoff` on each level's final
 netlist), `top-capture` (one clock port pulsed in a capture, for each of the three clocks), `reset-check`
 and `flat-timing`. On the lane, the target checks and the scan flush on the final
-netlist pass with their bad inputs failing (r09). On r23's final top the target check, the scan flush
-and the capture simulation pass, flat timing fails (-15.8 ps setup at SS; hold passes), and each twin
-fails on its bad input.
+netlist pass with their bad inputs failing (r09). On r25's final top the target check, the scan flush,
+the capture simulation and flat timing pass, and each twin fails on its bad input.
 
-The top's route stage runs at 14 threads and takes about 31 GB and 2 to 3 h, and the timing ECO about
-34 GB and 1.5 to 2 h: nothing else large may run beside them on a 47 GB machine. Every other stage runs
-at 4 threads.
+The top's route stage and timing ECO run at 12 threads (`TOP_ROUTE_THREADS`); the ECO took 37 min and
+33.5 GB there (r25). Until r25 both ran at 4 threads, whatever their setting said: the route took 1 h
+33 min and 29 GB (r24). Nothing else large may run beside them on a 47 GB machine. Every other stage
+runs at 4 threads.
 
 ## Layout
 
@@ -148,34 +147,23 @@ at 4 threads.
 
 The top is not signed off. Its misses stand in `signoff/pending` with their figures and causes.
 
-- Slew (r23): 73 pins over 320 ps at SS, worst 541.8 ps, on nets across an inner lane. The routers took
-  the 2.16 um margin between each lane and the die's edge for a channel (327 nets, a net from the outer
-  channel ran 100 um on M2 at y = 1.5 um), where no buffer can stand. Blocking the margins alone left
-  the global router 10,000 overflow markers: it counts only 4 of the 9 M6 tracks in a gcell of the
-  lanes' bands, since it halves a transition layer above a macro's M5 obstruction. r24 blocks the
-  margins and gives that capacity back by a layer adjustment (7 markers on r23's clock tree).
-- Clocks (r23): port-register skew up to 60.5 ps against 50 at SS on 5 registers (late leaves of the
-  staging BIST capture tree and a window word) and 52.2 ps at TT on 2; clock slew 69.7 ps against 60 at
-  TT on 14 pins (a window leaf whose registers spread over 65 um, and a BUFx4 pad buffer driving 30
-  registers). The tree-taps step at the clock tree does not settle in its six rounds, and routing moves
-  the arrivals by up to 20 ps. r24's ECO mends such leaves on the extracted routes.
-- Router violations (r23): the ECO's detailed route left 204 violations (shorts and spacing, 194 in the
-  spine on M2 and M3), which stayed from its fourth iteration to its thirtieth. Sign-off's routing, LVS
-  and DRC checks, which sample tiles and trace the metal, pass.
-- ECO routing (r24): the ECO's global route takes every routed net's wires as obstructions, and with
-  all crossings now in the lanes' bands it finds them full (5,287 overflow markers), so the ECO's new
-  crossings get guides straight over the lanes and its detailed route left 399 violations after 15
-  iterations. Its last setup miss (-9.5 ps on estimates, -1.2 ps extracted) sits behind the late
-  clock leaf that the tree builder put after a wire buffer (`wire11184`), which flavor swaps alone do
-  not close.
-- Flat timing (r23): -15.8 ps setup at SS on `scan_in[72]` into a scan input of `u_lane3`, through the
-  margin south of `u_lane2`; the lane's timing view gives its inputs scalar setup constraints, so
-  sign-off does not see the slew at the lane pin. Hold passes (+3.9 ps at SS, +5.0 ps at FF).
+- Slew (r25): 10 pins over 320 ps at SS (worst 437.7 ps at `_52641_/A1`), 5 at TT and FF, and one
+  driver over its load limit (`_52639_/Y`, 26.4 fF against 23.04), on three nets: `stage_data[474]`
+  and `net7692` in the spine's east side band, whose routes detour far from their Steiner trees (25 and
+  38 fF of wire between pins 32 and 66 um apart), and a lane's scan output into a 14 fF output buffer.
+  repair_design buffers along the Steiner tree, so it reported them before and after its repair. The
+  ECO's buffers at such drivers (`eco_slew.tcl`, since `1aad951`) have not been measured by a sign-off.
+  (r23: 73 pins, through the die-edge margins, closed in r24 by blocking them; r24: 15.)
+- Clocks: pass since r24 (r25: 41.8 ps port-register skew at SS, 51.3 ps clock slew at TT); the
+  pending row of r23 stood in r25's build commit, so r25's run failed the check on that row alone.
+- Router violations: none since r25, whose ECO takes its guides from a full global route without the
+  routed wires (r24: 399 over the inner lanes; r23: 204 in the spine).
 - `levels`: the lane's sign-off records the spine's RTL too, so it must run again after any spine
   change. It passed again with the RTL of `7dcfd1e`. r23's full sign-off failed it because r23's build
   folder held no lane run; with the lane's run copied there, it passes.
-- Run time: `make signoff` from a clean checkout has not run as one target. At these stage times it
-  takes about seven hours, so release 1.0 has not been made.
+- Run time: `make signoff` from a clean checkout has not ended as one target, so release 1.0 has not
+  been made. With the route and the ECO at 12 threads and the sign-off runs beside the flow, it is
+  estimated at four to five hours.
 - Top mutants: 26 of 30, and 19 of 20 in control. The five survivors change nothing that the
   specification defines at the ports:
   - A line-buffer SRAM wrapper also captures after a write, but its queue and BIST take the data two
