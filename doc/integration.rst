@@ -241,11 +241,11 @@ its clock port. For each clock, the constraints take as the reference of all inp
 register clock pin nearest to the mean arrival over all registers of that clock. Before the clock tree is
 built, the mean is zero.
 
-On the final database of r23, with extracted parasitics, the clocks reach their registers at the mean
-times below after their ports, as r23's sign-off gives them (the register clock pin nearest the mean). The hand-off constraints write these times
+On the final database of r25, with extracted parasitics, the clocks reach their port registers at the
+mean times below after their ports, as r25's sign-off gives them. The hand-off constraints write these times
 into each file (r18 and r20 checked that they give the flow's slacks).
 
-.. list-table:: Mean clock arrival at the registers (r23, final database)
+.. list-table:: Mean clock arrival at the port registers (r25, final database)
    :header-rows: 1
 
    * - Clock
@@ -253,20 +253,20 @@ into each file (r18 and r20 checked that they give the flow's slacks).
      - TT
      - FF
    * - ``clk``
-     - 559.6 ps
-     - 419.1 ps
-     - 340.1 ps
+     - 564.8 ps
+     - 423.4 ps
+     - 344.1 ps
    * - ``cfg_clk``
-     - 102.3 ps
-     - 74.9 ps
-     - 59.7 ps
+     - 104.3 ps
+     - 76.2 ps
+     - 60.6 ps
    * - ``jtag_tck``
-     - 112.7 ps
-     - 80.5 ps
-     - 63.4 ps
+     - 114.5 ps
+     - 82.8 ps
+     - 66.1 ps
 
-Sign-off requires the clock of each port register to be within 50 ps of the mean. On r23 five of the
-1,631 port registers are up to 60.5 ps from it at SS, and two up to 52.2 ps at TT (see `Known limits`_).
+Sign-off requires the clock of each port register to be within 50 ps of the mean. On r25 all 1,631
+port registers of ``clk`` lie within 41.8 ps of it at SS, 37.9 ps at TT and 35.3 ps at FF.
 
 The chip registers that connect to the engine ports must therefore be clocked in step with the engine
 registers, that is, by the mean arrival after the engine clock port. The path in the chip from its
@@ -308,8 +308,8 @@ section Floorplan. The limits hold at the power of the bench run ``workload``.
    * - top
      - the bumps
      - 1.8%
-     - 1.33% (9.3 mV), estimate
-     - r23, sign-off of the final database
+     - 1.45% (10.1 mV), estimate
+     - r25, sign-off of the final database
 
 The sign-off solver draws the current of each lane from the middle of its supply pins. The worst point
 of the top therefore always lies at the centre of a lane (r12).
@@ -327,13 +327,13 @@ Power
      - 34.6 mW, estimate
      - r14, sign-off
    * - top, its own cells and macros
-     - 89.9 mW, estimate
-     - r23, sign-off of the final database, less four lanes
+     - 89.3 mW, estimate
+     - r25, sign-off of the final database, less four lanes
    * - engine, the top and four lanes
-     - 228.2 mW, estimate
-     - r23, sign-off of the final database, each lane counted with the 34.6 mW of its own run
+     - 227.6 mW, estimate
+     - r25, sign-off of the final database, each lane counted with the 34.6 mW of its own run
    * - engine at 1.25 times the incompressible stream
-     - 285.3 mW, estimate
+     - 284.5 mW, estimate
      - 1.25 times the row above
 
 The run ``workload`` streams incompressible data at full rate. Sign-off adds 3 mW for each
@@ -464,31 +464,27 @@ The SRAM macros have typical views only. In place of slow and fast views, the co
 them twice the cell derate (10%). Timing figures that rest on a path through a macro are therefore
 estimates at both levels. Power and drop rest on the fixed power per macro and are estimates too.
 
-The top is not signed off. The full sign-off of the final database of r23, after its timing ECO, leaves
-these items open. They are listed in ``signoff/pending``:
+The top is not signed off. The full sign-off of the final database of r25, after its timing ECO, leaves
+one item open. It is listed in ``signoff/pending``:
 
-.. list-table:: Open sign-off items of the top (r23, final database)
+.. list-table:: Open sign-off items of the top (r25, final database)
    :header-rows: 1
 
    * - Check
      - Open item
      - State
-   * - clocks
-     - port-register skew, clock slew at TT
-     - 60.5 ps against 50 at SS on 5 registers (late leaves of the staging BIST capture tree and a
-       window word) and 52.2 ps at TT on 2; 69.7 ps against 60 on 14 pins of two leaves.
    * - electrical
-     - slew after detailed routing
-     - 73 pins over 320 ps at SS, worst 541.8 ps: nets across an inner lane that the routers ran
-       through the margin between the lane and the die's edge, where no buffer can stand.
+     - slew and load after detailed routing
+     - 10 pins over 320 ps at SS (worst 437.7 ps), 5 at TT and FF, and one driver at 26.4 fF against
+       23.04, on three nets whose routes detour in the spine's east side band, and a lane's scan
+       output into an output buffer.
 
-Setup and hold in all four modes at all corners (+3.6 ps setup at SS, +3.9 ps hold at SS), routing,
-LVS, DRC, static IR drop (1.33% against 1.8%, an estimate on the typical-only SRAM views), gatesim,
-equivalence, crossings, parasitics, corners, macros, sdc, constrained and exceptions pass on r23. The
-detailed router of r23's ECO left 204 violations of its own count (shorts and spacing, mostly in the
-spine), which sign-off's sampled tiles did not meet. The lane is signed off with shift-mode hold timed
-on the scan paths of its gated flops (r14). Flat timing of r23 gives +3.9 ps hold and -15.8 ps setup at
-SS, on a scan input into ``u_lane3`` through the margin south of ``u_lane2``.
+Setup and hold in all four modes at all corners (+6.2 ps setup at SS, +2.75 ps hold), routing, LVS,
+DRC, clocks, static IR drop (1.45% against 1.8%, an estimate on the typical-only SRAM views), gatesim,
+equivalence, crossings, parasitics, corners, macros, sdc, constrained and exceptions pass on r25. The
+detailed router of r25's ECO ended with no violation. The lane is signed off with shift-mode hold timed
+on the scan paths of its gated flops (r14). Flat timing of r25 gives +4.5 ps setup at SS and +2.8 ps
+hold.
 
 The top's constraints set the cells' slew limit of 320 ps on every pin of the design, so that it also
 holds at the lanes' pins, which the lane's timing view gives no limit, and at the ports.
