@@ -82,8 +82,8 @@ First review
      - Functional budgets apply in ``func`` and ``bist``. In ``shift`` and ``capture`` each port is held
        to 30% of the test period.
      - sign-off timing in four modes at both levels
-     - lane passed (r09, and r12 from a clean clone), top failed (r20 after its timing ECO: -29.9 ps setup
-       at SS in ``func`` and ``bist``, hold met in all four modes)
+     - lane passed (r09, and r12 from a clean clone), top passed (r25 after its timing ECO: +6.2 ps setup
+       at SS, hold met in all four modes; r20 had failed with -29.9 ps)
    * - R10
      - Clearing ``ENABLE`` mid-chunk and writing new geometry mixes old quads with the new geometry.
      - medium
@@ -97,7 +97,7 @@ First review
        every change has a ``DLLx1``.
      - chain script on the final netlist, shift hold at FF
      - lane passed (r09), top chain flush on the final netlist passed and shift hold at FF passed (r15,
-       r20)
+       r20, r25)
    * - R12
      - TDO launched on the falling edge against a 20 ns output delay before the next rising edge has no
        time.
@@ -117,7 +117,8 @@ First review
      - medium
      - Macro clock pins are connected to the register tree with a planned early offset, checked at FF.
      - hold-buffer area script, sign-off hold at FF
-     - lane passed (r09), top hold-buffer area passed (6.24%, r20), top hold at FF passed (r15, r20)
+     - lane passed (r09), top hold-buffer area passed (6.24%, r20; 6.94%, r25), top hold at FF passed
+       (r15, r20, r25)
 
 Second review
 -------------
