@@ -603,3 +603,14 @@ from the clock tree and global routing on, so those columns are empty until then
      - 64,035 (final)
      - 9,022
      - :doc:`r25_eco_guides`
+   * - r26
+     - top
+     - timing ECO on r24's route with slew buffers, final, full sign-off
+     - +6.1
+     - 0
+     - +5.2 (SS), +2.8 (FF)
+     - 26 markers (ECO guides)
+     - 0
+     -
+     -
+     - :doc:`r26_slew_buffers`
