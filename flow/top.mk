@@ -123,8 +123,15 @@ $(TOP)/stamps/eco: $(TOP)/5_route.odb $(TOP)/5_route.spef $(LANE_VIEW_FILES) flo
     flow/sdc/urtica_fac.sdc $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
 	$(stamp)
 
+# Two rounds (5_eco.tcl): every repair on the routed database, then slew and load alone on the first
+# round's extraction.
 $(TOP)/5_eco.odb $(TOP)/5_eco.spef &: $(TOP)/stamps/eco
-	$(TOP_PHYS_ENV) THREADS=$(TOP_ROUTE_THREADS) OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) /usr/bin/time -f "eco %e s %M kB" \
+	$(TOP_PHYS_ENV) THREADS=$(TOP_ROUTE_THREADS) OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) ECO_ROUND=full ECO_SOURCE=5_route ECO_TARGET=5_eco_full \
+	  /usr/bin/time -f "eco %e s %M kB" \
+	  openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/scripts/5_eco.tcl -log $(TOP)/logs/5_eco_full.log > /dev/null \
+	  || (tail -n 20 $(TOP)/logs/5_eco_full.log; false)
+	$(TOP_PHYS_ENV) THREADS=$(TOP_ROUTE_THREADS) OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) ECO_ROUND=slew ECO_SOURCE=5_eco_full ECO_TARGET=5_eco \
+	  /usr/bin/time -f "eco slew round %e s %M kB" \
 	  openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/scripts/5_eco.tcl -log $(TOP)/logs/5_eco.log > /dev/null \
 	  || (tail -n 20 $(TOP)/logs/5_eco.log; false)
 	cat $(TOP)/reports/eco_slack.txt

@@ -1,7 +1,19 @@
 source flow/scripts/load.tcl
 read_physical
 read_timing
-read_db $out/5_route.odb
+
+# The ECO runs in two rounds (flow/top.mk). The full round takes the routed database through every
+# repair below. The slew round takes the full round's database and extraction through the slew and
+# load repair alone, since the full round's detailed router, repairing round its new wires, can give
+# untouched nets longer detours (r26: four pins from 202 to 222 ps before the ECO came out at up to
+# 344 ps); with no pin over its limit it leaves the database as it is.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : "full"}]
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+set eco_target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "5_eco"}]
+if {$eco_round ni {full slew}} {
+  error "eco: unknown round $eco_round"
+}
+read_db $out/$eco_source.odb
 set_parasitics
 apply_dont_use
 set block [ord::get_db_block]
@@ -22,16 +34,17 @@ if {[info exists route_setup_script]} {
 # before and after the constraints, because the port delays count from the mean clock arrival, and
 # never again once repair begins, because a split net keeps its name and would get its old values.
 proc annotate {} {
-  global out
+  global out eco_source
   estimate_parasitics -placement
   foreach corner {slow fast} {
-    read_spef -corner $corner $out/5_route.spef
+    read_spef -corner $corner $out/$eco_source.spef
   }
 }
 annotate
 read_constraints func
 annotate
-set handle [open $out/reports/eco_slack.txt w]
+set handle [open $out/reports/eco_slack.txt [expr {$eco_round eq "full" ? "w" : "a"}]]
+puts $handle "$eco_round round on $eco_source"
 foreach corner {slow fast} {
   puts $handle [format "func %s setup worst slack %.1f ps, hold worst slack %.1f ps (routed, before)" $corner \
     [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
@@ -69,47 +82,60 @@ proc cell_changed {inst} {
   return [expr {![dict exists $before $name] || [dict get $before $name] ne [cell_footprint $inst]}]
 }
 
-# the level's clock edits on the extracted routes, ahead of the swaps
-if {[info exists eco_clock_script]} {
-  source $eco_clock_script
+if {$eco_round eq "full"} {
+  # the level's clock edits on the extracted routes, ahead of the swaps
+  if {[info exists eco_clock_script]} {
+    source $eco_clock_script
+  }
+
+  # Setup is fixed by flavor swaps first, since they reroute nothing. Rerouting the resizer's 3,547
+  # nets on r13 took as long as a full route (41,851 violations after the first iteration).
+  source flow/scripts/eco_vt.tcl
+
+  # The swaps leave the resizer's parasitics in a state that it refuses (EST-0104), so they are read
+  # again. No net has changed yet, so every net gets its own extracted values back.
+  annotate
+  set handle [open $out/reports/eco_slack.txt a]
+  foreach corner {slow fast} {
+    puts $handle [format "func %s setup worst slack %.1f ps, hold worst slack %.1f ps (%d cells swapped to a faster flavor)" \
+      $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] $eco_vt_swaps]
+  }
+  close $handle
+
+  # What the swaps leave is repaired by sizing alone, which moves no net's pins to another cell: r24
+  # kept -9.5 ps on the estimates after its swaps (a register behind a late clock leaf, and a lockup
+  # latch driving three wire buffers into the next chain) and -1.2 ps on the extracted routes. A
+  # resized cell's nets are rerouted like every other changed cell's.
+  set eco_size_margin 5
+  repair_timing -setup -setup_margin $eco_size_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp
+  set handle [open $out/reports/eco_slack.txt a]
+  foreach corner {slow fast} {
+    puts $handle [format "func %s setup worst slack %.1f ps, hold worst slack %.1f ps (setup repaired by sizing)" \
+      $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  close $handle
+
+  source flow/scripts/eco_vt_hold.tcl
+  set handle [open $out/reports/eco_slack.txt a]
+  foreach corner {slow fast} {
+    puts $handle [format "func %s setup worst slack %.1f ps, hold worst slack %.1f ps (%d cells swapped to RVT for hold)" \
+      $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] $eco_vt_hold_swaps]
+  }
+  puts $handle [format "hold worst slack %.1f ps at FF over %s" $eco_hold_after [join $eco_hold_modes /]]
+  close $handle
 }
 
-# Setup is fixed by flavor swaps first, since they reroute nothing. Rerouting the resizer's 3,547
-# nets on r13 took as long as a full route (41,851 violations after the first iteration).
-source flow/scripts/eco_vt.tcl
-
-# The swaps leave the resizer's parasitics in a state that it refuses (EST-0104), so they are read
-# again. No net has changed yet, so every net gets its own extracted values back.
-annotate
-set handle [open $out/reports/eco_slack.txt a]
-foreach corner {slow fast} {
-  puts $handle [format "func %s setup worst slack %.1f ps, hold worst slack %.1f ps (%d cells swapped to a faster flavor)" \
-    $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] $eco_vt_swaps]
+# The slew round ends here when no pin is over its slew or load limit on the extracted routes.
+if {$eco_round eq "slew" && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] == 0} {
+  set handle [open $out/reports/eco_slack.txt a]
+  puts $handle "no pin over its slew or load limit on the extracted routes, database unchanged"
+  close $handle
+  file copy -force $out/$eco_source.odb $out/$eco_target.odb
+  file copy -force $out/$eco_source.spef $out/$eco_target.spef
+  puts [exec cat $out/reports/eco_slack.txt]
+  exit
 }
-close $handle
-
-# What the swaps leave is repaired by sizing alone, which moves no net's pins to another cell: r24
-# kept -9.5 ps on the estimates after its swaps (a register behind a late clock leaf, and a lockup
-# latch driving three wire buffers into the next chain) and -1.2 ps on the extracted routes. A
-# resized cell's nets are rerouted like every other changed cell's.
-set eco_size_margin 5
-repair_timing -setup -setup_margin $eco_size_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
-  -skip_buffering -skip_buffer_removal -skip_last_gasp
-set handle [open $out/reports/eco_slack.txt a]
-foreach corner {slow fast} {
-  puts $handle [format "func %s setup worst slack %.1f ps, hold worst slack %.1f ps (setup repaired by sizing)" \
-    $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
-}
-close $handle
-
-source flow/scripts/eco_vt_hold.tcl
-set handle [open $out/reports/eco_slack.txt a]
-foreach corner {slow fast} {
-  puts $handle [format "func %s setup worst slack %.1f ps, hold worst slack %.1f ps (%d cells swapped to RVT for hold)" \
-    $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] $eco_vt_hold_swaps]
-}
-puts $handle [format "hold worst slack %.1f ps at FF over %s" $eco_hold_after [join $eco_hold_modes /]]
-close $handle
 
 # Slew and load on the extracted routes. The repair on the global routes keeps 20% in hand, but the
 # hold buffers placed after it and the detailed routes take that back (r22: 109 pins over the 320 ps
@@ -138,7 +164,9 @@ close $handle
 # (r22: -1.8 ps flat, +2.7 ps on the views, u_lane3/out_north[10] to u_nw_forward at FF).
 set eco_hold_margin 10
 set eco_resize 0
-if {!$eco_resize} {
+if {$eco_round ne "full"} {
+  # the slew round adds no hold buffer
+} elseif {!$eco_resize} {
   foreach mode $eco_hold_modes {
     read_constraints $mode
     foreach port [get_ports -quiet {rst_n cfg_rst_n}] {
@@ -250,8 +278,8 @@ if {[dict size $nets]} {
   close $handle
   file delete $out/5_eco_guides.txt
   if {[catch {exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/eco_guides.tcl \
-                -log $out/logs/5_eco_guides.log > /dev/null 2>@1} message]} {
-    error "eco: the guide session failed (see $out/logs/5_eco_guides.log): $message"
+                -log $out/logs/${eco_target}_guides.log > /dev/null 2>@1} message]} {
+    error "eco: the guide session failed (see $out/logs/${eco_target}_guides.log): $message"
   }
   set tech [ord::get_db_tech]
   set guided [dict create]
@@ -281,7 +309,7 @@ if {[dict size $nets]} {
   }
   set handle [open $out/reports/eco_slack.txt a]
   puts $handle "guides for [dict size $guided] of [dict size $nets] rerouted nets from the full global route, $unguided without"
-  puts $handle [exec grep {^eco guides:} $out/logs/5_eco_guides.log]
+  puts $handle [exec grep {^eco guides:} $out/logs/${eco_target}_guides.log]
   close $handle
 
   # The router can stop on a pin without an access point (DRT-1231), even on a cell that the ECO did
@@ -329,20 +357,22 @@ if {[dict size $nets]} {
   set violations [drt::detailed_route_num_drvs]
 }
 global_connect
-write_db $out/5_eco.odb
+write_db $out/$eco_target.odb
 
 # extraction, read once for each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/5_eco.spef
+write_spef $out/$eco_target.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/5_eco.spef
+  read_spef -corner $corner $out/$eco_target.spef
 }
 set handle [open $out/reports/eco_slack.txt a]
 foreach corner {slow fast} {
   puts $handle [format "func %s setup worst slack %.1f ps, hold worst slack %.1f ps (extracted, after)" $corner \
     [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
 }
+puts $handle [format "%d pins over their slew limit and %d over their load limit on the extracted routes" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 if {$violations >= 0} {
   puts $handle "detailed route violations $violations"
 } else {
