@@ -67,3 +67,16 @@ spine's east side band. ``plane_q[413]`` was repaired by repair_design on its es
 route came back at 326 ps. A tighter limit for the ECO's own repair would not have caught the first
 three. The repair has to see the routes that the ECO's router makes: a second round of slew repair on
 the ECO's own extraction, with its changed nets routed again, is the next step.
+
+The full run (``signoff run signoff/urtica_fac.toml -j 2``, 1 h 31 min beside the clean rebuild, with
+no pending row):
+
+.. code-block:: none
+
+   SIGNOFF FAIL urtica_fac (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+   figures: ... cell_area_um2=9021.9 wire_length_um=8.7059e+05 power_mw=227.57 ... setup_slack_ns=0.005403 hold_slack_ns=0.002834 ...
+
+Every other check passes: setup +5.4 ps and hold +2.8 ps in all four modes at every corner, routing,
+LVS, DRC, clocks (port-register skew 41.4 ps at SS, clock slew 51.3 ps at TT), drop (1.45%), power,
+equivalence, crossings, gatesim, macros, constrained, exceptions, sdc, rtl, bench, coverage, mutants,
+levels, goals and record. r26's final database is the best of the top so far.

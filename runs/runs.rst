@@ -606,7 +606,7 @@ from the clock tree and global routing on, so those columns are empty until then
    * - r26
      - top
      - timing ECO on r24's route with slew buffers, final, full sign-off
-     - +6.1
+     - +5.4
      - 0
      - +5.2 (SS), +2.8 (FF)
      - 26 markers (ECO guides)

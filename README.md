@@ -18,10 +18,10 @@ and the scan test protocol in [doc/test_protocol.rst](doc/test_protocol.rst). Ru
 
 The lane partition is signed off; the top is not. Lane figures come from run r14, a build of the
 lane's inputs as they stand since commit `33eb57f`, made and signed off in a build folder of its own.
-Top figures come from run r25: r24's routed database (r23's clock tree, built at `00d1e95`, whose stage
-inputs equal `949b9eb`'s, routed with the route setup of `219262c` at 4 threads), taken through the
-timing ECO of `ec7f509`, the final stage, a full sign-off (`SIGNOFF FAIL urtica_fac`, with one class
-open) and the own checks on its final database. The hand-off package was built from r15's final
+Top figures come from runs r25 and r26: r24's routed database (r23's clock tree, built at `00d1e95`,
+whose stage inputs equal `949b9eb`'s, routed with the route setup of `219262c` at 4 threads), taken
+through the timing ECO of `ec7f509` (r25) and of `1aad951` (r26), the final stage, a full sign-off
+(`SIGNOFF FAIL urtica_fac`, with slew alone failing) and the own checks on r25's final database. The hand-off package was built from r15's final
 databases (r18) and again from r20's, where its constraints give the flow's slacks at both levels and
 the scan, TAP and BIST simulations pass on the final netlists. The integration notes
 (doc/integration.rst) give r23's pins, clock arrivals, drop, power and open items. Bench figures come
@@ -44,9 +44,15 @@ from the RTL at `f00f0f1`.
   bands full and left 399 router violations over the lanes), repairs by sizing what the flavor swaps
   leave, and runs at 12 threads (the route and the ECO had run at 4, whatever their settings said): it
   took 37 min (r24: 1 h 35 min) and its detailed route ended with no violation.
-- Since `1aad951` the ECO puts one strong buffer at the driver of each net that repair_design leaves
-  over its slew or load limit (`eco_slew.tcl`); on r25's ECO database it left none on the estimates.
-  No sign-off has measured it yet.
+- r26 ([runs/r26_slew_buffers.rst](runs/r26_slew_buffers.rst)), r24's route through the ECO of
+  `1aad951`, which puts one strong buffer at the driver of each net that repair_design leaves over its
+  slew or load limit (`eco_slew.tcl`): r25's three nets pass, and 4 other pins come out at SS between
+  321 and 344 ps (none at TT or FF, no load miss), three of them at 202 to 222 ps before the ECO, whose
+  detailed router gave them longer detours. Its full sign-off passes every other check (28), with
+  setup +5.4 ps and hold +2.8 ps; its final database is the best of the top so far.
+- Since `5c49075` the ECO runs in two rounds: every repair on the routed database, then a slew round on
+  the first round's extraction, which repairs slew and load alone and routes what it changed. No
+  build has run both rounds yet.
 - `make signoff` runs the lane's sign-off beside the top's flow and the top's beside the own checks and
   the hand-off; `SIGNOFF_FLAGS=--release` applies the release bars. It has not yet ended from a clean
   checkout, so release 1.0 has not been made.
@@ -71,12 +77,12 @@ with its cell area. A later RTL change needs a reason from a report, a review fi
 | lane DRC, LVS, routing | no violation | none | sign-off, r14 |
 | lane cells | planned 23,000 | 21,418 synthesis, 24,995 placed | sign-off, r14 |
 | lane outline and utilization | 1.5:1 at 46% | 97.0 x 145.5 um, 46.06% at the floorplan | r09 |
-| top setup, four modes, SS and FF | 0 ps or more | +6.2 ps at SS | sign-off, r25 (final, after the ECO) |
-| top hold, four modes, SS and FF | 0 ps or more | met in all four modes, +2.75 ps | sign-off, r25 |
-| top routing | no violation | none; the ECO's detailed router ended with none | sign-off, r25 |
-| top static IR drop | at most 1.8% | 1.45% (10.1 mV) | sign-off, r25 (estimate, typical-only SRAM views) |
-| top slew | at most 320 ps | 10 pins over at SS, worst 437.7 ps, and one driver over its load limit | sign-off, r25 |
-| top clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | 41.8 ps at SS, 51.3 ps | sign-off, r25 |
+| top setup, four modes, SS and FF | 0 ps or more | +5.4 ps at SS (r25: +6.2 ps) | sign-off, r26 (final, after the ECO) |
+| top hold, four modes, SS and FF | 0 ps or more | met in all four modes, +2.8 ps | sign-off, r26 |
+| top routing | no violation | none; the ECO's detailed router ended with none | sign-off, r25 and r26 |
+| top static IR drop | at most 1.8% | 1.45% (10.1 mV) | sign-off, r26 (estimate, typical-only SRAM views) |
+| top slew | at most 320 ps | 4 pins over at SS, worst 343.6 ps, none at TT and FF (r25: 10, worst 437.7 ps) | sign-off, r26 |
+| top clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | 41.4 ps at SS, 51.3 ps | sign-off, r26 |
 | top flat timing, lanes' netlists and parasitics | 0 ps or more | +4.5 ps setup at SS, +2.8 ps hold | `make flat-timing`, r25 |
 | top cells at synthesis (lanes as blocks) | planned about 49,000 (first synthesis), bar 98,000 | 50,521 | sign-off, r23 |
 | top die and channels | about 620 x 150 um, channels at most 12 um | 620.1 x 149.9 um, widest channel 11.678 um | own target check, r25 |
@@ -86,7 +92,7 @@ with its cell area. A later RTL change needs a reason from a report, a review fi
 | scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 250 to 251 (0.40%), all shifted on the final netlists | own target check and scan flush, r09 and r25 |
 | line and branch coverage | at least 90% | lane 100% and 100%, top 99.7% and 98.6% (RTL of `f00f0f1`) | `signoff --only coverage` (also in CI) |
 | mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 17 (r12); top 26 and 19 (RTL of `f00f0f1`) | `signoff --only mutants` in CI |
-| top DRC, LVS | no violation | none | sign-off, r25 |
+| top DRC, LVS | no violation | none | sign-off, r25 and r26 |
 
 ## Build and test
 
@@ -147,13 +153,12 @@ runs at 4 threads.
 
 The top is not signed off. Its misses stand in `signoff/pending` with their figures and causes.
 
-- Slew (r25): 10 pins over 320 ps at SS (worst 437.7 ps at `_52641_/A1`), 5 at TT and FF, and one
-  driver over its load limit (`_52639_/Y`, 26.4 fF against 23.04), on three nets: `stage_data[474]`
-  and `net7692` in the spine's east side band, whose routes detour far from their Steiner trees (25 and
-  38 fF of wire between pins 32 and 66 um apart), and a lane's scan output into a 14 fF output buffer.
-  repair_design buffers along the Steiner tree, so it reported them before and after its repair. The
-  ECO's buffers at such drivers (`eco_slew.tcl`, since `1aad951`) have not been measured by a sign-off.
-  (r23: 73 pins, through the die-edge margins, closed in r24 by blocking them; r24: 15.)
+- Slew (r26): 4 pins over 320 ps at SS (worst 343.6 ps at `_75496_/A`), none at TT and FF. r25 had 10
+  at SS on three nets whose routes detour in the spine's east side band far from their Steiner trees,
+  along which repair_design buffers; r26's buffers at their drivers (`eco_slew.tcl`) closed them, and
+  the ECO's detailed router lengthened the detours of other nets there (three pins from 202 to 222 ps
+  before the ECO). The slew round of `5c49075` repairs on the ECO's own extraction; no sign-off has
+  measured it. (r23: 73 pins through the die-edge margins, closed in r24 by blocking them; r24: 15.)
 - Clocks: pass since r24 (r25: 41.8 ps port-register skew at SS, 51.3 ps clock slew at TT); the
   pending row of r23 stood in r25's build commit, so r25's run failed the check on that row alone.
 - Router violations: none since r25, whose ECO takes its guides from a full global route without the
