@@ -614,3 +614,25 @@ from the clock tree and global routing on, so those columns are empty until then
      -
      -
      - :doc:`r26_slew_buffers`
+   * - r27
+     - lane
+     - clean rebuild (``make signoff``, release bars), final, sign-off
+     - +65.1
+     - 0
+     - +8.1 (FF)
+     -
+     - 0
+     - 24,995 (placed)
+     - 3,927
+     - :doc:`r27_clean_rebuild`
+   * - r27
+     - top
+     - clean rebuild, timing ECO, final (stopped before its sign-off)
+     - -23.8
+     -
+     - +2.7 (SS), -1.1 (FF)
+     - 16 markers
+     - 1,467 (router)
+     -
+     -
+     - :doc:`r27_clean_rebuild`

@@ -53,9 +53,14 @@ from the RTL at `f00f0f1`.
 - Since `5c49075` the ECO runs in two rounds: every repair on the routed database, then a slew round on
   the first round's extraction, which repairs slew and load alone and routes what it changed. No
   build has run both rounds yet.
-- `make signoff` runs the lane's sign-off beside the top's flow and the top's beside the own checks and
-  the hand-off; `SIGNOFF_FLAGS=--release` applies the release bars. It has not yet ended from a clean
-  checkout, so release 1.0 has not been made.
+- r27 ([runs/r27_clean_rebuild.rst](runs/r27_clean_rebuild.rst)), `make signoff SIGNOFF_FLAGS=--release`
+  on a clean clone of `f851cd8`: the lane came out equal to r14 byte for byte and its sign-off with
+  the release bars passed (`SIGNOFF PASS fac_lane`, 29 checks). The top's placement differed from
+  r23's in the orientation of 2 cells and its clock tree in 136, and from there its route came out
+  worse than r24's (hold -39.4 ps at FF against -3.8 ps before the ECO); after the ECO it missed setup
+  by 23.8 ps and hold by 1.1 ps at FF, and the ECO's router stayed at 1,467 violations. The run was
+  stopped before the top's sign-off. From its start to the top's final stage it took 3 h 3 min.
+  Release 1.0 has not been made.
 
 **RTL freeze.** The RTL was frozen at commit `45f34fa`. Seven changes to the spine followed, each for a
 miss in the reports: the output slice's skid select is registered, the staging pair select is kept as
@@ -166,9 +171,13 @@ The top is not signed off. Its misses stand in `signoff/pending` with their figu
 - `levels`: the lane's sign-off records the spine's RTL too, so it must run again after any spine
   change. It passed again with the RTL of `7dcfd1e`. r23's full sign-off failed it because r23's build
   folder held no lane run; with the lane's run copied there, it passes.
-- Run time: `make signoff` from a clean checkout has not ended as one target, so release 1.0 has not
-  been made. With the route and the ECO at 12 threads and the sign-off runs beside the flow, it is
-  estimated at four to five hours.
+- Repeatability (r27): the flow does not repeat itself exactly. A clean rebuild of the same inputs
+  flipped 2 cells at placement, changed 136 at the clock tree and routed to a hold 35 ps worse at FF,
+  and its ECO did not close. The top's closure of r25 and r26 rests on r24's route; the margins the ECO
+  works with are smaller than the spread between two builds.
+- Run time: `make signoff` from a clean checkout reached the top's final stage in 3 h 3 min (r27), with
+  the route and the ECO at 12 threads; with the sign-off runs beside the own checks, a full run is
+  estimated at four hours. It has not ended as one target, so release 1.0 has not been made.
 - Top mutants: 26 of 30, and 19 of 20 in control. The five survivors change nothing that the
   specification defines at the ports:
   - A line-buffer SRAM wrapper also captures after a write, but its queue and BIST take the data two
