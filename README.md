@@ -21,11 +21,12 @@ lane's inputs as they stand since commit `33eb57f`, made and signed off in a bui
 Top figures come from runs r25 and r26: r24's routed database (r23's clock tree, built at `00d1e95`,
 whose stage inputs equal `949b9eb`'s, routed with the route setup of `219262c` at 4 threads), taken
 through the timing ECO of `ec7f509` (r25) and of `1aad951` (r26), the final stage, a full sign-off
-(`SIGNOFF FAIL urtica_fac`, with slew alone failing) and the own checks on r25's final database. The hand-off package was built from r15's final
-databases (r18) and again from r20's, where its constraints give the flow's slacks at both levels and
-the scan, TAP and BIST simulations pass on the final netlists. The integration notes
-(doc/integration.rst) give r23's pins, clock arrivals, drop, power and open items. Bench figures come
-from the RTL at `f00f0f1`.
+(`SIGNOFF FAIL urtica_fac`, with slew alone failing) and the own checks on r25's final database. The
+hand-off package was built from r15's final databases (r18) and again from r20's, where its
+constraints give the flow's slacks at both levels and the scan, TAP and BIST simulations pass on the
+final netlists. The integration notes (doc/integration.rst) give r23's pins (r25 has the same
+floorplan) and r25's clock arrivals, drop, power and open items. Bench figures come from the RTL at
+`f00f0f1`.
 
 - Lane: `SIGNOFF PASS fac_lane`, 27 checks (r14), and 29 checks on the same databases with the RTL of
   `7dcfd1e`, for the top's `levels`: slack in all four modes at SS and FF (+65.1 ps setup
