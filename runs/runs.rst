@@ -636,3 +636,14 @@ from the clock tree and global routing on, so those columns are empty until then
      -
      -
      - :doc:`r27_clean_rebuild`
+   * - r28
+     - top
+     - ECO slew round on r26's ECO database, final, full sign-off (SIGNOFF PASS)
+     - +5.4
+     - 0
+     - +5.0 (SS), +2.8 (FF)
+     - 31 markers (ECO guides)
+     - 0
+     - 64,049 (final)
+     - 9,024
+     - :doc:`r28_slew_round`
