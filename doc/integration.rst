@@ -464,35 +464,23 @@ The SRAM macros have typical views only. In place of slow and fast views, the co
 them twice the cell derate (10%). Timing figures that rest on a path through a macro are therefore
 estimates at both levels. Power and drop rest on the fixed power per macro and are estimates too.
 
-The top is not signed off. The full sign-off of the final database of r25, after its timing ECO, leaves
-one item open. It is listed in ``signoff/pending``:
-
-.. list-table:: Open sign-off items of the top (r25, final database)
-   :header-rows: 1
-
-   * - Check
-     - Open item
-     - State
-   * - electrical
-     - slew and load after detailed routing
-     - 10 pins over 320 ps at SS (worst 437.7 ps), 5 at TT and FF, and one driver at 26.4 fF against
-       23.04, on three nets whose routes detour in the spine's east side band, and a lane's scan
-       output into an output buffer.
-
-Setup and hold in all four modes at all corners (+6.2 ps setup at SS, +2.75 ps hold), routing, LVS,
-DRC, clocks, static IR drop (1.45% against 1.8%, an estimate on the typical-only SRAM views), gatesim,
-equivalence, crossings, parasitics, corners, macros, sdc, constrained and exceptions pass on r25. The
-detailed router of r25's ECO ended with no violation. The lane is signed off with shift-mode hold timed
-on the scan paths of its gated flops (r14). Flat timing of r25 gives +4.5 ps setup at SS and +2.8 ps
-hold.
+The full sign-off of the top's final database of r28 passes all its checks: setup and hold in all four
+modes at all corners (+5.4 ps setup at SS, +2.8 ps hold), slew (at most 317.8 ps at SS) and load,
+routing, LVS, DRC, clocks, static IR drop (1.45% against 1.8%, an estimate on the typical-only SRAM
+views), gatesim, equivalence, crossings, parasitics, corners, macros, sdc, constrained and exceptions.
+Flat timing of r28 gives +2.1 ps setup at SS and +2.8 ps hold. That database is not a clean rebuild: a
+clean rebuild of the same inputs (r27) placed 2 cells differently, and its top missed setup, hold and
+routing after its ECO. The top is therefore not yet signed off from one clean rebuild. The lane is
+signed off with shift-mode hold timed on the scan paths of its gated flops (r14), and a clean rebuild
+reproduced it exactly (r27).
 
 The top's constraints set the cells' slew limit of 320 ps on every pin of the design, so that it also
 holds at the lanes' pins, which the lane's timing view gives no limit, and at the ports.
 
 The hand-off of each level holds its GDS, final netlist, parasitics, LEF abstract, Liberty at three
 corners, constraints by mode and corner, chain definitions and the test protocol (see *Urtica-FAC hand-off
-package*). The package has been built from the final databases of r15 (r18) and of r20. Neither top is
-signed off. The package is to be built again from the database that closes the top.
+package*). The package has been built from the final databases of r15 (r18) and of r20, not yet from
+r28's. It is to be built again by the clean rebuild that signs off the top.
 
 The power at 1.25 times the incompressible stream is the sum of the sign-off figures of the two levels.
 No run has measured the power of the engine in one piece (see `Power`_).

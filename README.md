@@ -7,7 +7,7 @@ AXI4-Stream output. The top `urtica_fac` holds four copies of the hardened lane 
 a central spine with the distributor, the output compactor, a 512-beat staging FIFO, a length table, the
 register port, memory BIST and an IEEE 1149.1 TAP. There are 21 SRAM macros.
 
-![final top with its four lanes (r25)](runs/pictures/top_r25_final.png)
+![final top with its four lanes (r28)](runs/pictures/top_r28_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst)
@@ -16,52 +16,48 @@ and the scan test protocol in [doc/test_protocol.rst](doc/test_protocol.rst). Ru
 
 ## State
 
-The lane partition is signed off; the top is not. Lane figures come from run r14, a build of the
-lane's inputs as they stand since commit `33eb57f`, made and signed off in a build folder of its own.
-Top figures come from runs r25 and r26: r24's routed database (r23's clock tree, built at `00d1e95`,
-whose stage inputs equal `949b9eb`'s, routed with the route setup of `219262c` at 4 threads), taken
-through the timing ECO of `ec7f509` (r25) and of `1aad951` (r26), the final stage, a full sign-off
-(`SIGNOFF FAIL urtica_fac`, with slew alone failing) and the own checks on r25's final database. The
-hand-off package was built from r15's final databases (r18) and again from r20's, where its
-constraints give the flow's slacks at both levels and the scan, TAP and BIST simulations pass on the
-final netlists. The integration notes (doc/integration.rst) give r23's pins (r25 has the same
-floorplan) and r25's clock arrivals, drop, power and open items. Bench figures come from the RTL at
+The lane partition is signed off, and a clean rebuild reproduced it byte for byte (r27). The top's best
+database, r28, gives `SIGNOFF PASS urtica_fac` with all 29 checks, and the own checks pass on it. It is
+not a clean rebuild: r23's clock tree (built at `00d1e95`, whose stage inputs equal `949b9eb`'s), r24's
+route (the route setup of `219262c`, at 4 threads), r26's ECO (`1aad951`) and the slew round of
+`5c49075`, whose stage inputs up to the route equal r28's. A clean rebuild of `f851cd8` (r27) did not
+reach r24's route, so the top is not yet signed off from one clean rebuild, and release 1.0 has not been
+made. Lane figures come from run r14 (a build of the lane's inputs as they stand since `33eb57f`) and
+r27; top figures from r28 and, for the own checks, r28 as well. The hand-off package was built from
+r15's final databases (r18) and again from r20's, where its constraints give the flow's slacks at both
+levels and the scan, TAP and BIST simulations pass on the final netlists; it has not been built from
+r28. The integration notes (doc/integration.rst) give r23's pins (the floorplan is unchanged) and r25's
+clock arrivals, drop and power, which r28's sign-off repeats. Bench figures come from the RTL at
 `f00f0f1`.
 
 - Lane: `SIGNOFF PASS fac_lane`, 27 checks (r14), and 29 checks on the same databases with the RTL of
   `7dcfd1e`, for the top's `levels`: slack in all four modes at SS and FF (+65.1 ps setup
   at SS, +8.1 ps hold at FF), static drop, DRC, LVS, equivalence, crossings, gatesim, coverage and mutants
   among them. Its abstract and its three timing views, one corner a session, are what the top is built on.
-- Top, r25 (final database, [runs/r25_eco_guides.rst](runs/r25_eco_guides.rst)): setup and hold pass in
-  all four modes at every corner (+6.2 ps setup at SS, +2.75 ps hold), and so do routing, LVS and DRC,
-  clocks (port-register skew 41.8 ps at SS against 50, clock slew 51.3 ps at TT against 60), static drop
-  (1.45%), equivalence, crossings, gatesim, power, bench, coverage, mutants, levels, goals and record.
-  One class stays open: slew, 10 pins over 320 ps at SS (worst 437.7 ps), 5 at TT and FF, and one
-  driver over its load limit, on three nets whose routes detour in the spine's east side band. The
-  own checks pass on its final database: targets, the scan flush through all 43 chains, the capture
-  simulation and flat timing (+4.5 ps setup at SS, +2.8 ps hold), each bad input failing.
-- The ECO of r25 takes its guides for the rerouted nets from a full global route of the edited
-  database without its wires (r24's ECO, routing them among the routed wires, found the lanes' M6
-  bands full and left 399 router violations over the lanes), repairs by sizing what the flavor swaps
-  leave, and runs at 12 threads (the route and the ECO had run at 4, whatever their settings said): it
-  took 37 min (r24: 1 h 35 min) and its detailed route ended with no violation.
-- r26 ([runs/r26_slew_buffers.rst](runs/r26_slew_buffers.rst)), r24's route through the ECO of
-  `1aad951`, which puts one strong buffer at the driver of each net that repair_design leaves over its
-  slew or load limit (`eco_slew.tcl`): r25's three nets pass, and 4 other pins come out at SS between
-  321 and 344 ps (none at TT or FF, no load miss), three of them at 202 to 222 ps before the ECO, whose
-  detailed router gave them longer detours. Its full sign-off passes every other check (28), with
-  setup +5.4 ps and hold +2.8 ps; its final database is the best of the top so far.
-- Since `5c49075` the ECO runs in two rounds: every repair on the routed database, then a slew round on
-  the first round's extraction, which repairs slew and load alone and routes what it changed. No
-  build has run both rounds yet.
+- Top, r28 (final database, [runs/r28_slew_round.rst](runs/r28_slew_round.rst)): `SIGNOFF PASS
+  urtica_fac`, 29 checks: setup +5.4 ps and hold +2.8 ps in all four modes at every corner, slew at most
+  317.8 ps at SS, routing, LVS, DRC, clocks (port-register skew 41.4 ps at SS against 50, clock slew
+  51.3 ps at TT against 60), static drop 1.45%, equivalence, crossings, gatesim, power, bench,
+  coverage, mutants, levels, goals and record. Own checks on its final database: targets, the scan
+  flush through all 43 chains, the capture simulation and flat timing (+2.1 ps setup at SS, +2.8 ps
+  hold) pass, each bad input failing.
+- How the top got there: r25's ECO ([runs/r25_eco_guides.rst](runs/r25_eco_guides.rst)) takes its
+  guides for the rerouted nets from a full global route of the edited database without its wires
+  (r24's, routing among the routed wires, found the lanes' M6 bands full and left 399 router
+  violations), repairs by sizing what the flavor swaps leave, and runs at 12 threads (the route and the
+  ECO had run at 4, whatever their settings said): 37 min against 1 h 35 min, no router violation, and
+  only slew open (10 pins on three detoured nets). r26 ([runs/r26_slew_buffers.rst](runs/r26_slew_buffers.rst))
+  put a strong buffer at the driver of each net left over its limit: the three passed, and the ECO's
+  router lengthened the detours of four other pins (up to 344 ps). r28's slew round repairs on the ECO's
+  own extraction and routes its 22 changed nets again: none is left over.
 - r27 ([runs/r27_clean_rebuild.rst](runs/r27_clean_rebuild.rst)), `make signoff SIGNOFF_FLAGS=--release`
-  on a clean clone of `f851cd8`: the lane came out equal to r14 byte for byte and its sign-off with
-  the release bars passed (`SIGNOFF PASS fac_lane`, 29 checks). The top's placement differed from
-  r23's in the orientation of 2 cells and its clock tree in 136, and from there its route came out
-  worse than r24's (hold -39.4 ps at FF against -3.8 ps before the ECO); after the ECO it missed setup
-  by 23.8 ps and hold by 1.1 ps at FF, and the ECO's router stayed at 1,467 violations. The run was
-  stopped before the top's sign-off. From its start to the top's final stage it took 3 h 3 min.
-  Release 1.0 has not been made.
+  on a clean clone of `f851cd8` (the ECO of r25, without the slew buffers and the slew round): the lane
+  came out equal to r14 byte for byte and its sign-off with the release bars passed (`SIGNOFF PASS
+  fac_lane`, 29 checks). The top's placement differed from r23's in the orientation of 2 cells and its
+  clock tree in 136, and from there its route came out worse than r24's (hold -39.4 ps at FF against
+  -3.8 ps before the ECO); after the ECO it missed setup by 23.8 ps and hold by 1.1 ps at FF, and the
+  ECO's router stayed at 1,467 violations. The run was stopped before the top's sign-off. From its
+  start to the top's final stage it took 3 h 3 min.
 
 **RTL freeze.** The RTL was frozen at commit `45f34fa`. Seven changes to the spine followed, each for a
 miss in the reports: the output slice's skid select is registered, the staging pair select is kept as
@@ -83,22 +79,22 @@ with its cell area. A later RTL change needs a reason from a report, a review fi
 | lane DRC, LVS, routing | no violation | none | sign-off, r14 |
 | lane cells | planned 23,000 | 21,418 synthesis, 24,995 placed | sign-off, r14 |
 | lane outline and utilization | 1.5:1 at 46% | 97.0 x 145.5 um, 46.06% at the floorplan | r09 |
-| top setup, four modes, SS and FF | 0 ps or more | +5.4 ps at SS (r25: +6.2 ps) | sign-off, r26 (final, after the ECO) |
-| top hold, four modes, SS and FF | 0 ps or more | met in all four modes, +2.8 ps | sign-off, r26 |
-| top routing | no violation | none; the ECO's detailed router ended with none | sign-off, r25 and r26 |
-| top static IR drop | at most 1.8% | 1.45% (10.1 mV) | sign-off, r26 (estimate, typical-only SRAM views) |
-| top slew | at most 320 ps | 4 pins over at SS, worst 343.6 ps, none at TT and FF (r25: 10, worst 437.7 ps) | sign-off, r26 |
-| top clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | 41.4 ps at SS, 51.3 ps | sign-off, r26 |
-| top flat timing, lanes' netlists and parasitics | 0 ps or more | +4.5 ps setup at SS, +2.8 ps hold | `make flat-timing`, r25 |
-| top cells at synthesis (lanes as blocks) | planned about 49,000 (first synthesis), bar 98,000 | 50,521 | sign-off, r23 |
-| top die and channels | about 620 x 150 um, channels at most 12 um | 620.1 x 149.9 um, widest channel 11.678 um | own target check, r25 |
-| outline at RTL freeze (goal) | lane at most 14,200 um2, top at most 93,000 um2 | 14,122 um2, 92,927 um2 | sign-off goals, r14 (lane) and r23 (top) |
-| SLVT share | at most 28% of instances | lane 0.69%, top 1.42% | own target check, r09 and r25 |
-| hold buffers | under 10% of cell area | lane 3.62%, top 6.94% | own target check, r09 and r25 |
-| scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 250 to 251 (0.40%), all shifted on the final netlists | own target check and scan flush, r09 and r25 |
+| top setup, four modes, SS and FF | 0 ps or more | +5.4 ps at SS | sign-off, r28 (final, after the ECO) |
+| top hold, four modes, SS and FF | 0 ps or more | met in all four modes, +2.8 ps | sign-off, r28 |
+| top routing | no violation | none; the ECO's detailed router ended with none | sign-off, r28 |
+| top static IR drop | at most 1.8% | 1.45% (10.1 mV) | sign-off, r28 (estimate, typical-only SRAM views) |
+| top slew | at most 320 ps | none over, worst 317.8 ps at SS | sign-off, r28 |
+| top clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | 41.4 ps at SS, 51.3 ps | sign-off, r28 |
+| top flat timing, lanes' netlists and parasitics | 0 ps or more | +2.1 ps setup at SS, +2.8 ps hold | `make flat-timing`, r28 |
+| top cells at synthesis (lanes as blocks) | planned about 49,000 (first synthesis), bar 98,000 | 50,521 | sign-off, r28 |
+| top die and channels | about 620 x 150 um, channels at most 12 um | 620.1 x 149.9 um, widest channel 11.678 um | own target check, r28 |
+| outline at RTL freeze (goal) | lane at most 14,200 um2, top at most 93,000 um2 | 14,122 um2, 92,927 um2 | sign-off goals, r14 (lane) and r28 (top) |
+| SLVT share | at most 28% of instances | lane 0.69%, top 1.42% | own target check, r09 and r28 |
+| hold buffers | under 10% of cell area | lane 3.62%, top 6.93% | own target check, r09 and r28 |
+| scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 250 to 251 (0.40%), all shifted on the final netlists | own target check and scan flush, r09 and r28 |
 | line and branch coverage | at least 90% | lane 100% and 100%, top 99.7% and 98.6% (RTL of `f00f0f1`) | `signoff --only coverage` (also in CI) |
 | mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 17 (r12); top 26 and 19 (RTL of `f00f0f1`) | `signoff --only mutants` in CI |
-| top DRC, LVS | no violation | none | sign-off, r25 and r26 |
+| top DRC, LVS | no violation | none | sign-off, r28 |
 
 ## Build and test
 
@@ -134,7 +130,7 @@ arrivals, chain balance, lockups, pin edges, channels, layers), `lane-scan-flush
 (shift through every chain in Icarus; in CI on the placed lane, in `make signoff` on each level's final
 netlist), `top-capture` (one clock port pulsed in a capture, for each of the three clocks), `reset-check`
 and `flat-timing`. On the lane, the target checks and the scan flush on the final
-netlist pass with their bad inputs failing (r09). On r25's final top the target check, the scan flush,
+netlist pass with their bad inputs failing (r09). On r28's final top the target check, the scan flush,
 the capture simulation and flat timing pass, and each twin fails on its bad input.
 
 The top's route stage and timing ECO run at 12 threads (`TOP_ROUTE_THREADS`); the ECO took 37 min and
@@ -157,25 +153,23 @@ runs at 4 threads.
 
 ## Open items
 
-The top is not signed off. Its misses stand in `signoff/pending` with their figures and causes.
+The top is not signed off from one clean rebuild, and release 1.0 has not been made. `signoff/pending`
+is empty: on r28's final database every check passes.
 
-- Slew (r26): 4 pins over 320 ps at SS (worst 343.6 ps at `_75496_/A`), none at TT and FF. r25 had 10
-  at SS on three nets whose routes detour in the spine's east side band far from their Steiner trees,
-  along which repair_design buffers; r26's buffers at their drivers (`eco_slew.tcl`) closed them, and
-  the ECO's detailed router lengthened the detours of other nets there (three pins from 202 to 222 ps
-  before the ECO). The slew round of `5c49075` repairs on the ECO's own extraction; no sign-off has
-  measured it. (r23: 73 pins through the die-edge margins, closed in r24 by blocking them; r24: 15.)
-- Clocks: pass since r24 (r25: 41.8 ps port-register skew at SS, 51.3 ps clock slew at TT); the
-  pending row of r23 stood in r25's build commit, so r25's run failed the check on that row alone.
-- Router violations: none since r25, whose ECO takes its guides from a full global route without the
-  routed wires (r24: 399 over the inner lanes; r23: 204 in the spine).
+- Repeatability (r27): the flow does not repeat itself exactly. A clean rebuild of the same inputs
+  flipped 2 cells at placement, changed 136 at the clock tree and routed to a hold 35 ps worse at FF
+  than r24's, and its ECO did not close (setup -23.8 ps, hold -1.1 ps at FF, 1,467 router violations).
+  r28's closure rests on r24's route; the margins the ECO works with are smaller than the spread
+  between two builds. Whether the route's thread count (4 in r24, 12 in r27) adds to the spread was not
+  separated. The ECO's router stalling at 1,467 violations in r27 was not looked into.
+- The ECO's two rounds have run together only by hand (r26's ECO at `1aad951`, then r28's slew round);
+  no make run of both has ended.
+- Slew history: r23 had 73 pins over through the die-edge margins (closed in r24 by blocking them), r24
+  15, r25 10 on three nets that detour in the spine's east side band, r26 4 after buffers at their
+  drivers, r28 none after the slew round.
 - `levels`: the lane's sign-off records the spine's RTL too, so it must run again after any spine
   change. It passed again with the RTL of `7dcfd1e`. r23's full sign-off failed it because r23's build
   folder held no lane run; with the lane's run copied there, it passes.
-- Repeatability (r27): the flow does not repeat itself exactly. A clean rebuild of the same inputs
-  flipped 2 cells at placement, changed 136 at the clock tree and routed to a hold 35 ps worse at FF,
-  and its ECO did not close. The top's closure of r25 and r26 rests on r24's route; the margins the ECO
-  works with are smaller than the spread between two builds.
 - Run time: `make signoff` from a clean checkout reached the top's final stage in 3 h 3 min (r27), with
   the route and the ECO at 12 threads; with the sign-off runs beside the own checks, a full run is
   estimated at four hours. It has not ended as one target, so release 1.0 has not been made.
