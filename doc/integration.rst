@@ -479,8 +479,8 @@ holds at the lanes' pins, which the lane's timing view gives no limit, and at th
 
 The hand-off of each level holds its GDS, final netlist, parasitics, LEF abstract, Liberty at three
 corners, constraints by mode and corner, chain definitions and the test protocol (see *Urtica-FAC hand-off
-package*). The package has been built from the final databases of r15 (r18) and of r20, not yet from
-r28's. It is to be built again by the clean rebuild that signs off the top.
+package*). The package has been built from the final databases of r15 (r18), of r20 and of r28. It is
+to be built again by the clean rebuild that signs off the top.
 
 The power at 1.25 times the incompressible stream is the sum of the sign-off figures of the two levels.
 No run has measured the power of the engine in one piece (see `Power`_).

@@ -78,3 +78,26 @@ This is the top's first passing sign-off. Its database is not a clean rebuild: r
 route, r26's ECO and this slew round, each from the committed flow of its time, and the stage inputs of
 the route equal to those of ``5c49075``. A clean rebuild of ``f851cd8`` (r27) did not reach r24's route,
 so the top is not signed off from one clean rebuild.
+
+Hand-off
+--------
+
+``make handoff`` on r28's final databases (30 min, in r28's build folder; both levels' views, the
+netlist simulations and the checksums):
+
+.. code-block:: none
+
+   netlist sims: scan shift PASS in 297 s
+   netlist sims: tap PASS in 65 s
+   netlist sims: bist PASS in 122 s
+   PASS netlist sims: 3 simulations
+     127 chains of 127: 43 top chains and 4 lanes of 21, 0 with errors
+   build/handoff/SHA256SUMS: 51 files
+   flow urtica_fac func slow all setup 5.403, all hold 4.958, inputs setup 5.403, inputs hold 17.816, outputs setup 133.203, outputs hold 88.464
+   handoff urtica_fac func slow all setup 5.402, all hold 4.958, inputs setup 5.402, inputs hold 17.816, outputs setup 133.204, outputs hold 88.463
+   flow fac_lane func slow all setup 65.092, all hold 29.305, inputs setup 78.887, inputs hold 29.305, outputs setup 161.067, outputs hold 108.119
+   handoff fac_lane func slow all setup 65.092, all hold 29.305, inputs setup 78.887, inputs hold 29.305, outputs setup 161.067, outputs hold 108.119
+
+The package's standalone constraints, netlists and parasitics give the flow's worst slacks in ``func``
+at SS within 0.001 ps at both levels, and the scan shift through all 127 chains, the TAP run and the
+BIST run pass on the final netlists. The package is not from a clean rebuild.

@@ -25,8 +25,9 @@ reach r24's route, so the top is not yet signed off from one clean rebuild, and 
 made. Lane figures come from run r14 (a build of the lane's inputs as they stand since `33eb57f`) and
 r27; top figures from r28 and, for the own checks, r28 as well. The hand-off package was built from
 r15's final databases (r18) and again from r20's, where its constraints give the flow's slacks at both
-levels and the scan, TAP and BIST simulations pass on the final netlists; it has not been built from
-r28. The integration notes (doc/integration.rst) give r23's pins (the floorplan is unchanged) and r25's
+levels and the scan, TAP and BIST simulations pass on the final netlists, and again from r28's (its
+standalone constraints give the flow's slacks within 0.001 ps at both levels; scan shift through all
+127 chains, TAP and BIST pass on the final netlists), though not from a clean rebuild. The integration notes (doc/integration.rst) give r23's pins (the floorplan is unchanged) and r25's
 clock arrivals, drop and power, which r28's sign-off repeats. Bench figures come from the RTL at
 `f00f0f1`.
 
