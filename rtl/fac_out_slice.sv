@@ -128,16 +128,19 @@ module fac_out_slice
     end
   end
 
+  // The synchronized reset drops tvalid one edge before main_valid_q clears, and the flags with it.
+  // The flags are known from reset on, although the main register is not reset.
+  logic out_valid;
+
+  assign out_valid = main_valid_q & rst_n;
   assign beat_ready = ready_q;
-  // the synchronized reset drops tvalid one edge before main_valid_q clears
-  assign m_axis_tvalid = main_valid_q & rst_n;
+  assign m_axis_tvalid = out_valid;
   assign m_axis_tdata = main_q[BEAT_WORDS*32-1:0];
-  // the flags are known from reset on, although the main register is not reset
-  assign m_axis_tlast = main_q[WIDTH-1] & main_valid_q;
+  assign m_axis_tlast = main_q[WIDTH-1] & out_valid;
 
   // each keep flop drives the four byte enables of its word
   for (genvar w = 0; w < BEAT_WORDS; w++) begin : g_keep
-    assign m_axis_tkeep[4*w +: 4] = {4{main_q[BEAT_WORDS*32 + w] & main_valid_q}};
+    assign m_axis_tkeep[4*w +: 4] = {4{main_q[BEAT_WORDS*32 + w] & out_valid}};
   end
 
   assign empty = ~main_valid_q & ~skid_valid_q;

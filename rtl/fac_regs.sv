@@ -185,8 +185,9 @@ module fac_regs
     end
   end
 
+  // LEN_IN is a register of the block, not part of the handshake: only the register port reset clears it
   always_ff @(posedge cfg_clk) begin
-    if (!rst_cfg_n || !core_rst_cfg_n) begin
+    if (!rst_cfg_n) begin
       len_in_q <= '0;
     end else if (entry_read) begin
       len_in_q <= entry_input_q;
@@ -225,9 +226,9 @@ module fac_regs
     end
   end
 
-  // low from the second cycle of a reset, before the flop itself clears
+  // low from the second cycle of a reset, before the flops themselves clear; the read data with it
   assign cfg_ack = ack_q & rst_cfg_n;
-  assign cfg_rdata = rdata_q;
+  assign cfg_rdata = rdata_q & {32{rst_cfg_n}};
   assign enable = enable_q;
   assign row_words = row_words_q;
   assign chunk_rows = chunk_rows_q;

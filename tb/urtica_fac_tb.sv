@@ -191,6 +191,7 @@ module urtica_fac_tb;
   int          valid_percent = 100;
   int          ready_percent = 100;
   int          ready_hold = 0;
+  bit          hold_on_last = 1'b0;
 
   // output beat held by back-pressure must not change
   bit          out_held = 1'b0;
@@ -340,6 +341,8 @@ module urtica_fac_tb;
       end
       if (core_reset_edges >= 3 && m_axis_tvalid)
         fail("m_axis_tvalid high while the core is in reset");
+      if (m_axis_tvalid === 1'b0 && (m_axis_tkeep !== '0 || m_axis_tlast !== 1'b0))
+        fail($sformatf("m_axis_tkeep %h and m_axis_tlast %b while m_axis_tvalid is low", m_axis_tkeep, m_axis_tlast));
       if (out_held && core_reset_edges == 0) begin
         if (!m_axis_tvalid)
           fail("m_axis_tvalid fell before the beat was taken");
@@ -372,6 +375,10 @@ module urtica_fac_tb;
           s_axis_tlast = input_queue[0].last;
         end
       end
+    end
+    if (hold_on_last && m_axis_tvalid && m_axis_tlast) begin
+      hold_on_last = 1'b0;
+      ready_hold = 1000000;
     end
     if (ready_hold > 0) begin
       ready_hold--;
@@ -1657,6 +1664,123 @@ module urtica_fac_tb;
       end
     endtask
 
+    // Port rules at the first edges of a reset (interface: Register port, Output stream, Resets). The
+    // monitors check cfg_rdata against cfg_ack and m_axis_tkeep and m_axis_tlast against m_axis_tvalid
+    // at every edge; each case below puts a value on those outputs just as the reset starts.
+    task test_reset_edges();
+      word_t value;
+      start_up();
+
+      note("a LEN_OUT read cut by cfg_rst_n before cfg_ack rises");
+      configure(128, 1);
+      pause_drain();
+      stream_chunks(5, 128, 1, DATA_RANDOM);
+      settle("LEN_OUT entry for the cut read", 40000, 1'b1);
+      fork
+        begin
+          @(posedge cfg_req);
+          #1.0;
+          cfg_reset_pulse(4);
+        end
+      join_none
+      cfg_read(REG_LEN_OUT, value);
+      #60.0;
+      // the cut read may or may not have taken the entry: start again from a core reset
+      core_reset_pulse(40);
+      wait_cycles(4);
+      drain_on = 1'b1;
+      wait_idle("after the cut LEN_OUT read");
+
+      note("ID reads cut by cfg_rst_n at each point of the handshake");
+      for (int step = 0; step < 14; step++) begin
+        fork
+          begin
+            @(posedge cfg_req);
+            #(step * 2.5);
+            cfg_reset_pulse(4);
+          end
+        join_none
+        cfg_read(REG_ID, value);
+        if (value !== 32'h5546_4143 && value !== 32'h0)
+          fail($sformatf("ID read cut %0.1f ns after the request: %h", step * 2.5, value));
+        #60.0;
+      end
+      expect_register(REG_ID, 32'h5546_4143, "after the cut reads");
+
+      note("rst_n with a full beat held on m_axis");
+      configure(128, 1);
+      valid_percent = 100;
+      ready_hold = 1000000;
+      stream_chunks(10, 128, 1, DATA_RANDOM);
+      begin
+        int waited;
+        waited = 0;
+        while (!(m_axis_tvalid && m_axis_tkeep == 64'hFFFF_FFFF_FFFF_FFFF) && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (waited >= 2000) fail("stimulus: no full beat held on m_axis");
+      end
+      wait_cycles(20);
+      pause_drain();
+      core_reset_pulse(40);
+      flush_input();
+      ready_hold = 0;
+      wait_cycles(4);
+      drain_on = 1'b1;
+      settle("after rst_n with a full beat held");
+
+      note("rst_n with a chunk's last beat held on m_axis");
+      hold_on_last = 1'b1;
+      stream_chunks(10, 128, 1, DATA_RANDOM);
+      begin
+        int waited;
+        waited = 0;
+        while (!(m_axis_tvalid && m_axis_tlast && ready_hold > 0) && waited < 4000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (waited >= 4000) fail("stimulus: no last beat held on m_axis");
+      end
+      wait_cycles(20);
+      pause_drain();
+      core_reset_pulse(40);
+      flush_input();
+      hold_on_last = 1'b0;
+      ready_hold = 0;
+      wait_cycles(4);
+      drain_on = 1'b1;
+      settle("after rst_n with a last beat held");
+
+      note("rst_n keeps LEN_IN and the other registers");
+      pause_drain();
+      stream_chunks(3, 128, 1, -1);
+      settle("three chunks for LEN_IN", 40000, 1'b1);
+      cfg_read(REG_LEN_OUT, value);
+      if (!value[31]) fail("LEN_IN case: no entry offered");
+      else begin
+        read_t entry;
+        entry.output_words = value[30:0];
+        entry.has_input = 1'b1;
+        cfg_read(REG_LEN_IN, value);
+        entry.input_words = value;
+        length_reads.push_back(entry);
+        if (value != 32'd128) fail($sformatf("LEN_IN reads %0d before rst_n, expected 128", value));
+      end
+      cfg_write(REG_ROW_WORDS, 32'd256);
+      #1000.0;
+      core_reset_pulse(40);
+      #1000.0;
+      expect_register(REG_LEN_IN, 32'd128, "LEN_IN after rst_n");
+      expect_register(REG_ROW_WORDS, 32'd128, "ROW_WORDS after rst_n");
+      expect_register(REG_CHUNK_ROWS, 32'd1, "CHUNK_ROWS after rst_n");
+      expect_register(REG_CTRL, 32'h1, "CTRL after rst_n");
+      expect_refused(1'b1, "geometry write while enabled, before rst_n");
+      drain_on = 1'b1;
+      stream_chunks(2, 128, 1, -1);
+      settle("after rst_n kept the registers");
+    endtask
+
     // TAP after a random start
     task test_tap();
       logic [3:0]  captured;
@@ -1985,6 +2109,7 @@ module urtica_fac_tb;
       "length": steps.test_length();
       "config": steps.test_config();
       "resets": steps.test_resets();
+      "reset_edges": steps.test_reset_edges();
       "tap": steps.test_tap();
       "bist": steps.test_bist();
       "cases": steps.test_cases();

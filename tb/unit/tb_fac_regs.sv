@@ -348,7 +348,7 @@ module tb_fac_regs;
     core_rst_cfg_n = 1'b1;
     repeat (4) @(posedge cfg_clk);
     expect_read(8'h14, 32'h0, "core reset drops the entry");
-    expect_read(8'h18, 32'h0, "core reset clears LEN_IN");
+    expect_read(8'h18, 32'd555, "core reset keeps LEN_IN");
     expect_read(8'h04, 32'h1, "core reset keeps ENABLE");
     expect_read(8'h0c, 32'd512, "core reset keeps ROW_WORDS");
     entries.push_back({32'd999, 32'd11});
