@@ -90,7 +90,6 @@
       "+test=length",
       "+test=config",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_edges +verilator+rand+reset+2 +verilator+seed+5",
       "+test=tap +verilator+rand+reset+2 +verilator+seed+3",
       "+test=bist",
       "+test=cases +cases=ramp_across_lanes,random_incompressible,row160_ten_beat_chunks,row8192_two_rows_smooth,tlast_each_beat_of_set"

@@ -2108,7 +2108,13 @@ module urtica_fac_tb;
       "chunks": steps.test_chunks();
       "length": steps.test_length();
       "config": steps.test_config();
-      "resets": steps.test_resets();
+      // the reset edges run after the resets test, since the bench list is held to 12 runs
+      "resets": begin
+        steps.test_resets();
+        steps.shut_down();
+        steps.settle("end of the resets test");
+        steps.test_reset_edges();
+      end
       "reset_edges": steps.test_reset_edges();
       "tap": steps.test_tap();
       "bist": steps.test_bist();
