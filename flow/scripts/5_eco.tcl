@@ -355,6 +355,39 @@ if {[dict size $nets]} {
     strip_wires
   }
   set violations [drt::detailed_route_num_drvs]
+
+  # Violations left after the router's iterations (r27: 1,467 after 15) are taken up again: the wires
+  # of every net named in the router's report are stripped, and those nets routed once more along
+  # their guides, at most twice.
+  for {set pass 1} {$violations > 0 && $pass <= 2} {incr pass} {
+    set nets [dict create]
+    set handle [open $out/reports/eco_drc.rpt]
+    foreach line [split [read $handle] \n] {
+      if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^(\w+):(.*)$} $source -> kind name] && $kind ne "net"} continue
+        regsub {^net:} $source {} name
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    close $handle
+    if {![dict size $nets]} {
+      error "eco: $violations router violations, and no net named in $out/reports/eco_drc.rpt"
+    }
+    strip_wires
+    file copy -force $out/reports/eco_drc.rpt $out/reports/eco_drc_$pass.rpt
+    set handle [open $out/reports/eco_slack.txt a]
+    puts $handle "detailed route left $violations violations: [dict size $nets] nets named in them are routed again (pass $pass)"
+    close $handle
+    detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 {*}$detailed_route_args
+    set violations [drt::detailed_route_num_drvs]
+  }
 }
 global_connect
 write_db $out/$eco_target.odb
