@@ -177,7 +177,8 @@ In ``func`` and ``bist`` the three clocks are asynchronous to each other, and th
 relate their phases. Each crossing inside the engine passes through a two-flop synchronizer or is
 qualified by a synchronized level. The constraints bound each crossing to one core period, with no hold
 check. In ``shift`` and ``capture`` the sign-off configuration treats the three clocks as one related
-group (``related_clocks``), driven in phase from one tester source (see `Scan`_).
+group (``related_clocks``), driven from three tester channels, pulsed together in shift and one at a
+time in capture (see `Scan`_).
 
 The constraints assume a 50% duty cycle and, on each clock, 30 ps of setup and 8 ps of hold uncertainty.
 The jitter of the chip at each clock port must fit within that uncertainty. The duty cycle matters
@@ -441,7 +442,7 @@ Memory BIST tests all 21 SRAM macros on ``clk``, and is started and read through
        pass Update-DR.
      - The start level rises and the core starts the run.
    * - 4
-     - Wait about 5 us with ``clk`` running at 1.0 GHz.
+     - Wait about 3.7 us with ``clk`` running at 1.0 GHz.
      - Each macro is tested with March C- and a connectivity pass.
    * - 5
      - Shift ``BIST_STATUS`` (1001) into the instruction register and shift its 45 bits out, least

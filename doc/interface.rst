@@ -165,12 +165,12 @@ otherwise. Addresses are byte addresses of 32-bit registers.
      - ``ROW_WORDS``
      - RW
      - 128
-     - bits 13:0, words a row, a multiple of 32 from 128 to 8,192
+     - bits 13:0, words a row, a multiple of 32 from 128 to 8,192; the whole written word is checked
    * - 0x10
      - ``CHUNK_ROWS``
      - RW
      - 1
-     - bits 15:0, rows a chunk, 1 to 65,535
+     - bits 15:0, rows a chunk, 1 to 65,535; bits 31:16 are ignored
    * - 0x14
      - ``LEN_OUT``
      - RO
@@ -182,7 +182,8 @@ otherwise. Addresses are byte addresses of 32-bit registers.
      - 0
      - input words of the entry that the last ``LEN_OUT`` read freed
 
-Other addresses read 0 and ignore writes. A write to a read-only register has no effect.
+Other addresses read 0 and ignore writes. A write to a read-only register has no effect. Bits outside the
+named fields read 0 and are ignored by writes, except in ``ROW_WORDS``.
 
 A write is refused (it has no effect, and ``STATUS.REFUSED`` is set) when:
 
@@ -198,7 +199,7 @@ Length table
 
 The engine keeps the input and output word counts of up to 256 chunks. An entry is reserved when a
 chunk's first beat is taken, and the engine holds the first beat of a new chunk while all 256 are
-reserved. The oldest completed entry is shown in ``LEN_OUT`` with its valid bit set. Reading it frees the
+reserved. The input slice still takes up to two beats, which wait there. The oldest completed entry is shown in ``LEN_OUT`` with its valid bit set. Reading it frees the
 entry and copies its input count to ``LEN_IN``, and the next entry appears in ``LEN_OUT`` about 60 ns
 later. Entries appear in chunk order.
 
@@ -229,7 +230,7 @@ of the IDCODE is zero and is to be assigned at chip integration.
 
 A BIST run starts when the start level rises (write 1 after 0 through ``BIST_CTRL``). It is accepted only
 while ``CTRL.ENABLE`` as seen by the core is 0 and the engine is idle, which includes an empty length table.
-Otherwise it is refused. A run takes about 5 us at 1.0 GHz.
+Otherwise it is refused. A run takes about 3.7 us at 1.0 GHz.
 
 .. list-table:: ``BIST_STATUS``
    :header-rows: 1
@@ -247,7 +248,7 @@ Otherwise it is refused. A run takes about 5 us at 1.0 GHz.
 
 Macro ``4k+m`` is macro ``m`` of lane ``k`` (``m`` = 2 x bank + half, half 1 holding words 2 and 3). Macros
 16 to 19 are staging macros A, B, C and D, and macro 20 the length table. The per-macro bits read 0 until
-done reads 1.
+done reads 1. All bits read 0 after ``rst_n``, which also stops a run in progress.
 
 Resets
 ------
@@ -261,14 +262,18 @@ Resets
      - Every data path, the staging FIFO and the length table are emptied, and data in flight are lost.
        The register block keeps its values, and the prefetched length entry is dropped. ``s_axis_tready``
        and ``m_axis_tvalid`` are low from the second cycle of the reset until the core is running again.
-       When the reset ends with ``ENABLE`` set, the core takes the geometry and runs.
+       When the reset ends with ``ENABLE`` set, the core takes the geometry and runs. ``IDLE`` reads 0
+       during the reset, so geometry writes and a rise of ``ENABLE`` are refused.
    * - ``cfg_rst_n``
      - Every register returns to its reset value. ``ENABLE`` falls, so the open chunk is closed as a
        disable closes it. The length table is kept, and an entry not yet read is offered again.
-       ``cfg_ack`` is low during the reset, and a request pending at its end is served once.
+       ``cfg_ack`` is low from the second cycle of the reset, and a request pending at its end is served
+       once.
    * - ``jtag_trst_n``
      - The TAP returns to Test-Logic-Reset with ``IDCODE`` selected and the start level at 0, with or
        without TCK. A run in progress continues.
+
+Cycles of a reset count from the first rising edge of its clock at which the reset input is low.
 
 No port accepts a transfer while the logic behind it is in reset. An access cut by a reset of its own
 domain may or may not have taken effect.

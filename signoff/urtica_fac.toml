@@ -1,7 +1,8 @@
 include = "signoff/urtica_fac.limits.toml"
 design = "design.json"
 
-# the tester drives all three clock pins in phase from one source in shift and capture
+# the tester drives the three clock pins from three channels, pulsed together in shift and one at a
+# time in capture
 related_clocks = [["clk", "cfg_clk", "jtag_tck"]]
 
 [files]
