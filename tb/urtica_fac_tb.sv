@@ -679,6 +679,22 @@ module urtica_fac_tb;
       cfg_access(1'b0, address, 32'h0, value);
     endtask
 
+    // a LEN_OUT read and, when it gives an entry, the LEN_IN read after it, both kept for the checks
+    task read_entry(output bit valid, output word_t input_words);
+      word_t  value;
+      read_t  entry;
+      cfg_read(REG_LEN_OUT, value);
+      valid = value[31];
+      input_words = 0;
+      if (valid) begin
+        entry.output_words = value[30:0];
+        entry.has_input = 1'b1;
+        cfg_read(REG_LEN_IN, input_words);
+        entry.input_words = input_words;
+        length_reads.push_back(entry);
+      end
+    endtask
+
     task expect_register(input logic [7:0] address, input word_t wanted, input string what);
       word_t value;
       cfg_read(address, value);
@@ -1245,6 +1261,7 @@ module urtica_fac_tb;
       longint first_cycle;
       longint last_cycle;
       word_t  value;
+      bit     valid;
       start_up();
       configure(2048, 1);
       pause_drain();
@@ -1276,16 +1293,8 @@ module urtica_fac_tb;
       if (value[2] !== 1'b1 || value[0] !== 1'b0) fail($sformatf("STATUS %h with a full length table, expected LEN_VALID 1 and IDLE 0", value));
 
       // a single read frees one entry and lets exactly one more chunk start
-      cfg_read(REG_LEN_OUT, value);
-      if (!value[31]) fail("LEN_OUT not valid with a full length table");
-      else begin
-        read_t entry;
-        entry.output_words = value[30:0];
-        entry.has_input = 1'b1;
-        cfg_read(REG_LEN_IN, value);
-        entry.input_words = value;
-        length_reads.push_back(entry);
-      end
+      read_entry(valid, value);
+      if (!valid) fail("LEN_OUT not valid with a full length table");
       wait_cycles(800);
       if (accepted_beats - first_beat < held_total + next_beats || accepted_beats - first_beat > held_total + next_beats + 3)
         fail($sformatf("%0d beats taken after one entry was read from a full table, expected %0d to %0d",
@@ -1451,6 +1460,7 @@ module urtica_fac_tb;
     // resets alone, together, at minimum length, and across transfers between clocks
     task test_resets();
       word_t value;
+      bit    valid;
       note("minimum lengths together from a random start, TCK stopped");
       tck_run = 1'b0;
       #0.001;
@@ -1502,15 +1512,7 @@ module urtica_fac_tb;
         cfg_reset_pulse(4);
       join_none
       #35.0;
-      cfg_read(REG_LEN_OUT, value);
-      if (value[31]) begin
-        read_t entry;
-        entry.output_words = value[30:0];
-        entry.has_input = 1'b1;
-        cfg_read(REG_LEN_IN, value);
-        entry.input_words = value;
-        length_reads.push_back(entry);
-      end
+      read_entry(valid, value);
       expect_register(REG_ROW_WORDS, 32'd128, "after a register port reset");
       expect_register(REG_CTRL, 32'h0, "after a register port reset");
       shut_down();
@@ -1669,6 +1671,7 @@ module urtica_fac_tb;
     // at every edge; each case below puts a value on those outputs just as the reset starts.
     task test_reset_edges();
       word_t value;
+      bit    valid;
       start_up();
 
       note("a LEN_OUT read cut by cfg_rst_n before cfg_ack rises");
@@ -1756,17 +1759,9 @@ module urtica_fac_tb;
       pause_drain();
       stream_chunks(3, 128, 1, -1);
       settle("three chunks for LEN_IN", 40000, 1'b1);
-      cfg_read(REG_LEN_OUT, value);
-      if (!value[31]) fail("LEN_IN case: no entry offered");
-      else begin
-        read_t entry;
-        entry.output_words = value[30:0];
-        entry.has_input = 1'b1;
-        cfg_read(REG_LEN_IN, value);
-        entry.input_words = value;
-        length_reads.push_back(entry);
-        if (value != 32'd128) fail($sformatf("LEN_IN reads %0d before rst_n, expected 128", value));
-      end
+      read_entry(valid, value);
+      if (!valid) fail("LEN_IN case: no entry offered");
+      else if (value != 32'd128) fail($sformatf("LEN_IN reads %0d before rst_n, expected 128", value));
       cfg_write(REG_ROW_WORDS, 32'd256);
       #1000.0;
       core_reset_pulse(40);
