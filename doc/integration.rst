@@ -391,12 +391,12 @@ chains of the lanes, and ports 84 to 126 carry the chains of the spine.
    * - 84 to 126
      - spine
      - 43
-     - 10,639
-     - 127
-     - r12
+     - 10,771
+     - 185
+     - r29
 
-Each chain holds 247 or 248 flops. All chains are loaded together in 248 shift cycles, which take
-2.48 us at the 10 ns shift period. A lockup latch adds no shift cycle. The chain definitions, with the
+Each lane chain holds 247 or 248 flops and each spine chain 250 or 251. All chains are loaded together in
+251 shift cycles, which take 2.51 us at the 10 ns shift period. A lockup latch adds no shift cycle. The chain definitions, with the
 polarity at each point, are written by the place stage of each level and are part of the hand-off. The
 TDO flop is not on any chain.
 

@@ -75,7 +75,7 @@ the polarity at each point, because ``SDFHx1`` has only an inverting output.
    * - ``urtica_fac``
      - ``scan_in[126:84]``, ``scan_out[126:84]``
      - 43
-     - 247 or 248
+     - 250 or 251
 
 Ports 0 to 83 of the top pass straight to the four lanes, 21 each in lane order. The TAP flops that
 ``jtag_trst_n`` resets have no scan twin. Each of them sits in its chain behind a multiplexer on D. The
