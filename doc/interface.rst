@@ -262,8 +262,9 @@ Resets
      - Every data path, the staging FIFO and the length table are emptied, and data in flight are lost.
        The register block keeps its values, and the prefetched length entry is dropped. ``s_axis_tready``
        and ``m_axis_tvalid`` are low from the second cycle of the reset until the core is running again.
-       When the reset ends with ``ENABLE`` set, the core takes the geometry and runs. ``IDLE`` reads 0
-       during the reset, so geometry writes and a rise of ``ENABLE`` are refused.
+       When the reset ends with ``ENABLE`` set, the core takes the geometry and runs. From four
+       ``cfg_clk`` cycles after the reset starts until it ends, ``IDLE`` reads 0, so geometry writes and
+       a rise of ``ENABLE`` are refused.
    * - ``cfg_rst_n``
      - Every register returns to its reset value. ``ENABLE`` falls, so the open chunk is closed as a
        disable closes it. The length table is kept, and an entry not yet read is offered again.
