@@ -647,3 +647,25 @@ from the clock tree and global routing on, so those columns are empty until then
      - 64,049 (final)
      - 9,024
      - :doc:`r28_slew_round`
+   * - r30
+     - lane
+     - clean rebuild (``make signoff``, release bars), final, sign-off (SIGNOFF PASS)
+     - +65.1
+     - 0
+     - +8.1 (FF)
+     -
+     - 0
+     - 21,418 (synthesis)
+     - 3,927
+     - :doc:`r30_reset_edges`
+   * - r30
+     - top
+     - clean rebuild with the RTL of ``26c3876``, global route (detailed route running)
+     - -25.4
+     -
+     - +9.5 (SS), -3.3 (FF)
+     - 22 markers
+     -
+     - 52,728 (placed)
+     - 7,860 (placed)
+     - :doc:`r30_reset_edges`
