@@ -393,12 +393,12 @@ chains of the lanes, and ports 84 to 126 carry the chains of the spine.
      - 43
      - 10,771
      - 185
-     - r29
+     - r30
 
-Each lane chain holds 247 or 248 flops and each spine chain 250 or 251. All chains are loaded together in
-251 shift cycles, which take 2.51 us at the 10 ns shift period. A lockup latch adds no shift cycle. The chain definitions, with the
-polarity at each point, are written by the place stage of each level and are part of the hand-off. The
-TDO flop is not on any chain.
+In r30, each lane chain holds 247 or 248 flops and each spine chain 250 or 251 (22 of 250 and 21 of
+251). All chains are loaded together in 251 shift cycles, which take 2.51 us at the 10 ns shift period.
+A lockup latch adds no shift cycle. The chain definitions, with the polarity at each point, are written
+by the place stage of each level and are part of the hand-off. The TDO flop is not on any chain.
 
 The tester's clocking rules are given in *Test protocol*, sections Shift and Capture. To meet them, the
 chip must give the tester:
@@ -465,15 +465,22 @@ The SRAM macros have typical views only. In place of slow and fast views, the co
 them twice the cell derate (10%). Timing figures that rest on a path through a macro are therefore
 estimates at both levels. Power and drop rest on the fixed power per macro and are estimates too.
 
-The full sign-off of the top's final database of r28 passes all its checks: setup and hold in all four
-modes at all corners (+5.4 ps setup at SS, +2.8 ps hold), slew (at most 317.8 ps at SS) and load,
-routing, LVS, DRC, clocks, static IR drop (1.45% against 1.8%, an estimate on the typical-only SRAM
-views), gatesim, equivalence, crossings, parasitics, corners, macros, sdc, constrained and exceptions.
-Flat timing of r28 gives +2.1 ps setup at SS and +2.8 ps hold. That database is not a clean rebuild: a
-clean rebuild of the same inputs (r27) placed 2 cells differently, and its top missed setup, hold and
-routing after its ECO. The top is therefore not yet signed off from one clean rebuild. The lane is
-signed off with shift-mode hold timed on the scan paths of its gated flops (r14), and a clean rebuild
-reproduced it exactly (r27).
+The top has not been laid out to the end with the current RTL, whose spine changed at ``26c3876`` (reset
+edges of ``cfg_rdata``, ``m_axis_tkeep``, ``m_axis_tlast`` and ``LEN_IN``). Its clean rebuild r30 has
+reached the detailed route (placement +62.8 ps at SS, -25.4 ps setup at SS and -3.3 ps hold at FF on the
+repaired global routes), and the lane of r30 is signed off with the release bars. The pins, clock
+arrivals, drop and power given here come from databases with the RTL before that change. The pin plan and
+the floorplan did not change with it.
+
+The full sign-off of the top's final database of r28 (RTL before ``26c3876``) passes all its checks:
+setup and hold in all four modes at all corners (+5.4 ps setup at SS, +2.8 ps hold), slew (at most
+317.8 ps at SS) and load, routing, LVS, DRC, clocks, static IR drop (1.45% against 1.8%, an estimate on the
+typical-only SRAM views), gatesim, equivalence, crossings, parasitics, corners, macros, sdc, constrained
+and exceptions. Flat timing of r28 gives +2.1 ps setup at SS and +2.8 ps hold. That database is not a
+clean rebuild: a clean rebuild of the same inputs (r27) placed 2 cells differently, and its top missed
+setup, hold and routing after its ECO. The top is therefore not yet signed off from one clean rebuild.
+The lane is signed off with shift-mode hold timed on the scan paths of its gated flops (r14), and a clean
+rebuild reproduced it exactly (r27).
 
 The top's constraints set the cells' slew limit of 320 ps on every pin of the design, so that it also
 holds at the lanes' pins, which the lane's timing view gives no limit, and at the ports.

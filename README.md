@@ -16,86 +16,73 @@ and the scan test protocol in [doc/test_protocol.rst](doc/test_protocol.rst). Ru
 
 ## State
 
-The lane partition is signed off, and a clean rebuild reproduced it byte for byte (r27). The top's best
-database, r28, gives `SIGNOFF PASS urtica_fac` with all 29 checks, and the own checks pass on it. It is
-not a clean rebuild: r23's clock tree (built at `00d1e95`, whose stage inputs equal `949b9eb`'s), r24's
-route (the route setup of `219262c`, at 4 threads), r26's ECO (`1aad951`) and the slew round of
-`5c49075`, whose stage inputs up to the route equal r28's. A clean rebuild of `f851cd8` (r27) did not
-reach r24's route, so the top is not yet signed off from one clean rebuild, and release 1.0 has not been
-made. Lane figures come from run r14 (a build of the lane's inputs as they stand since `33eb57f`) and
-r27; top figures from r28 and, for the own checks, r28 as well. The hand-off package was built from
-r15's final databases (r18) and again from r20's, where its constraints give the flow's slacks at both
-levels and the scan, TAP and BIST simulations pass on the final netlists, and again from r28's (its
-standalone constraints give the flow's slacks within 0.001 ps at both levels; scan shift through all
-127 chains, TAP and BIST pass on the final netlists), though not from a clean rebuild. The integration notes (doc/integration.rst) give r23's pins (the floorplan is unchanged) and r25's
-clock arrivals, drop and power, which r28's sign-off repeats. Bench figures come from the RTL at
-`f00f0f1`.
+Figures name the runs that made them (runs/). r30's come from the RTL and flow of `a67f9be`; the commits
+after it up to this page's change documents and run records only.
 
-- Lane: `SIGNOFF PASS fac_lane`, 27 checks (r14), and 29 checks on the same databases with the RTL of
-  `7dcfd1e`, for the top's `levels`: slack in all four modes at SS and FF (+65.1 ps setup
-  at SS, +8.1 ps hold at FF), static drop, DRC, LVS, equivalence, crossings, gatesim, coverage and mutants
-  among them. Its abstract and its three timing views, one corner a session, are what the top is built on.
-- Top, r28 (final database, [runs/r28_slew_round.rst](runs/r28_slew_round.rst)): `SIGNOFF PASS
-  urtica_fac`, 29 checks: setup +5.4 ps and hold +2.8 ps in all four modes at every corner, slew at most
-  317.8 ps at SS, routing, LVS, DRC, clocks (port-register skew 41.4 ps at SS against 50, clock slew
-  51.3 ps at TT against 60), static drop 1.45%, equivalence, crossings, gatesim, power, bench,
-  coverage, mutants, levels, goals and record. Own checks on its final database: targets, the scan
-  flush through all 43 chains, the capture simulation and flat timing (+2.1 ps setup at SS, +2.8 ps
-  hold) pass, each bad input failing.
-- How the top got there: r25's ECO ([runs/r25_eco_guides.rst](runs/r25_eco_guides.rst)) takes its
-  guides for the rerouted nets from a full global route of the edited database without its wires
-  (r24's, routing among the routed wires, found the lanes' M6 bands full and left 399 router
-  violations), repairs by sizing what the flavor swaps leave, and runs at 12 threads (the route and the
-  ECO had run at 4, whatever their settings said): 37 min against 1 h 35 min, no router violation, and
-  only slew open (10 pins on three detoured nets). r26 ([runs/r26_slew_buffers.rst](runs/r26_slew_buffers.rst))
-  put a strong buffer at the driver of each net left over its limit: the three passed, and the ECO's
-  router lengthened the detours of four other pins (up to 344 ps). r28's slew round repairs on the ECO's
-  own extraction and routes its 22 changed nets again: none is left over.
-- r27 ([runs/r27_clean_rebuild.rst](runs/r27_clean_rebuild.rst)), `make signoff SIGNOFF_FLAGS=--release`
-  on a clean clone of `f851cd8` (the ECO of r25, without the slew buffers and the slew round): the lane
-  came out equal to r14 byte for byte and its sign-off with the release bars passed (`SIGNOFF PASS
-  fac_lane`, 29 checks). The top's placement differed from r23's in the orientation of 2 cells and its
-  clock tree in 136, and from there its route came out worse than r24's (hold -39.4 ps at FF against
-  -3.8 ps before the ECO); after the ECO it missed setup by 23.8 ps and hold by 1.1 ps at FF, and the
-  ECO's router stayed at 1,467 violations. The run was stopped before the top's sign-off. From its
-  start to the top's final stage it took 3 h 3 min.
+The spine's RTL changed after the top's last signed-off layout. Since `26c3876` it holds `cfg_rdata` at 0
+from the cycle in which the register port reset cuts `cfg_ack`, drops `m_axis_tkeep` and `m_axis_tlast`
+in the same cycle as `m_axis_tvalid` at `rst_n`, and keeps `LEN_IN` through `rst_n`, as *Urtica-FAC
+interface* (Register port, Output stream, Resets) requires. The bench's `resets` run checks each case and
+fails on the RTL before that commit. The lane's RTL is unchanged.
 
-**RTL freeze.** The RTL was frozen at commit `45f34fa`. Seven changes to the spine followed, each for a
-miss in the reports: the output slice's skid select is registered, the staging pair select is kept as
-one copy per output word, and the output slice is gated by word (r11 and r12 reports, run r13); the pack
-stage's count adders sit ahead of its capture registers (r13 and r15, run r16); the input slice is gated
-by word (r17's clock-tree report); the window's write column has copies (r19's global routes); the head
-row, the write column and the BIST busy flag are copied (r20's extracted routes, run r21). The lane's
-RTL is unchanged. The lane's outline is 97.038 x 145.530 um (14,122 um2), the top's die 618.840 x
-149.850 um (92,733 um2) in r20 and 620.136 x 149.850 um (92,927 um2) since r21, since the spine grows
-with its cell area. A later RTL change needs a reason from a report, a review finding or a failing test.
+- Lane: signed off. r30, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of `a67f9be` with an
+  empty build folder, gives `SIGNOFF PASS fac_lane` with the release bars (28 checks; `lock`, not
+  applicable in that clone, passes on the same files here) and the figures of r14: setup +65.1 ps at SS
+  and hold +8.1 ps at FF in all four modes, 34.6 mW ([runs/r30_reset_edges.rst](runs/r30_reset_edges.rst)).
+- Top: not signed off with the current RTL, and not yet laid out with it to the end. The same r30 run
+  reached the top's detailed route: placement +62.8 ps at SS, clock tree with 7,025 hold buffers (5.74%
+  of the cell area), 22 overflow markers at the first global route, and -25.4 ps setup at SS and -3.3 ps
+  hold at FF on the repaired global routes. Its detailed route, ECO, final stage, own checks, hand-off
+  and sign-off have not run to the end.
+- The last signed-off top, r28, has the RTL before `26c3876`: `SIGNOFF PASS urtica_fac`, 29 checks
+  (setup +5.4 ps, hold +2.8 ps, slew at most 317.8 ps), own checks and flat timing passing, hand-off
+  built and simulated ([runs/r28_slew_round.rst](runs/r28_slew_round.rst)). It was not a clean rebuild,
+  and a clean rebuild of the same inputs (r27) missed setup, hold and routing after its ECO.
+- Release 1.0 has not been made.
+
+This machine runs the flow 1.8 to 2.4 times slower than the one of r27 (r30: lane route 2 h 12 min, top
+placement 26 min and clock tree 20 min, against 56, 12 and 11 min). At that ratio a full `make signoff`
+takes about eight hours here. Every stage reruns only when its inputs' content changes, so a build
+folder that is kept resumes at the first stage not yet made.
+
+**RTL freeze.** The RTL was frozen at commit `45f34fa`. Eight changes to the spine followed, seven for a
+miss in the reports and one for failing tests: the output slice's skid select is registered, the staging
+pair select is kept as one copy per output word, and the output slice is gated by word (r11 and r12
+reports, run r13); the pack stage's count adders sit ahead of its capture registers (r13 and r15, run
+r16); the input slice is gated by word (r17's clock-tree report); the window's write column has copies
+(r19's global routes); the head row, the write column and the BIST busy flag are copied (r20's extracted
+routes, run r21); `cfg_rdata`, `m_axis_tkeep` and `m_axis_tlast` follow the reset terms of their valid
+signals and `LEN_IN` follows only `cfg_rst_n` (the bench's reset-edge cases, `26c3876`). The lane's RTL
+is unchanged. The lane's outline is 97.038 x 145.530 um (14,122 um2), the top's die 618.840 x 149.850 um
+(92,733 um2) in r20 and 620.136 x 149.850 um (92,927 um2) since r21, since the spine grows with its cell
+area. A later RTL change needs a reason from a report, a review finding or a failing test.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | incompressible throughput | at least 15.5 words a cycle | 15.515 | bench run `workload` (RTL) |
 | compressible throughput | 16.0 words a cycle | 16.000 | bench run `compressible` (RTL) |
 | latency, group's last input word to last output word | at most 34 cycles | 31 | bench runs `compressible`, `chunks` (RTL) |
-| lane setup and hold, four modes, SS and FF | 0 ps or more | +65.1 ps setup (SS), +8.1 ps hold (FF) | sign-off, r14 |
-| lane static IR drop | at most 0.6% (the lane's share of 3%) | 0.52% | sign-off, r14 (estimate, typical-only SRAM views) |
-| lane DRC, LVS, routing | no violation | none | sign-off, r14 |
-| lane cells | planned 23,000 | 21,418 synthesis, 24,995 placed | sign-off, r14 |
+| lane setup and hold, four modes, SS and FF | 0 ps or more | +65.1 ps setup (SS), +8.1 ps hold (FF) | sign-off, r14 and r30 |
+| lane static IR drop | at most 0.6% (the lane's share of 3%) | 0.52% | sign-off, r14 (estimate, typical-only SRAM views); passed in r30 |
+| lane DRC, LVS, routing | no violation | none | sign-off, r14 and r30 |
+| lane cells | planned 23,000 | 21,418 synthesis, 24,995 placed | sign-off, r14; synthesis 21,418 in r30 |
 | lane outline and utilization | 1.5:1 at 46% | 97.0 x 145.5 um, 46.06% at the floorplan | r09 |
-| top setup, four modes, SS and FF | 0 ps or more | +5.4 ps at SS | sign-off, r28 (final, after the ECO) |
-| top hold, four modes, SS and FF | 0 ps or more | met in all four modes, +2.8 ps | sign-off, r28 |
-| top routing | no violation | none; the ECO's detailed router ended with none | sign-off, r28 |
-| top static IR drop | at most 1.8% | 1.45% (10.1 mV) | sign-off, r28 (estimate, typical-only SRAM views) |
-| top slew | at most 320 ps | none over, worst 317.8 ps at SS | sign-off, r28 |
-| top clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | 41.4 ps at SS, 51.3 ps | sign-off, r28 |
-| top flat timing, lanes' netlists and parasitics | 0 ps or more | +2.1 ps setup at SS, +2.8 ps hold | `make flat-timing`, r28 |
-| top cells at synthesis (lanes as blocks) | planned about 49,000 (first synthesis), bar 98,000 | 50,521 | sign-off, r28 |
+| top setup, four modes, SS and FF | 0 ps or more | +5.4 ps at SS | sign-off, r28 (final, after the ECO), RTL before `26c3876` |
+| top hold, four modes, SS and FF | 0 ps or more | met in all four modes, +2.8 ps | sign-off, r28, RTL before `26c3876` |
+| top routing | no violation | none; the ECO's detailed router ended with none | sign-off, r28, RTL before `26c3876` |
+| top static IR drop | at most 1.8% | 1.45% (10.1 mV) | sign-off, r28 (estimate, typical-only SRAM views), RTL before `26c3876` |
+| top slew | at most 320 ps | none over, worst 317.8 ps at SS | sign-off, r28, RTL before `26c3876` |
+| top clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | 41.4 ps at SS, 51.3 ps | sign-off, r28, RTL before `26c3876` |
+| top flat timing, lanes' netlists and parasitics | 0 ps or more | +2.1 ps setup at SS, +2.8 ps hold | `make flat-timing`, r28, RTL before `26c3876` |
+| top cells at synthesis (lanes as blocks) | planned about 49,000 (first synthesis), bar 98,000 | 50,521; 50,517 in the flow's count with the RTL of `26c3876` | sign-off, r28; flow synthesis, r30 |
 | top die and channels | about 620 x 150 um, channels at most 12 um | 620.1 x 149.9 um, widest channel 11.678 um | own target check, r28 |
 | outline at RTL freeze (goal) | lane at most 14,200 um2, top at most 93,000 um2 | 14,122 um2, 92,927 um2 | sign-off goals, r14 (lane) and r28 (top) |
 | SLVT share | at most 28% of instances | lane 0.69%, top 1.42% | own target check, r09 and r28 |
 | hold buffers | under 10% of cell area | lane 3.62%, top 6.93% | own target check, r09 and r28 |
-| scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 250 to 251 (0.40%), all shifted on the final netlists | own target check and scan flush, r09 and r28 |
-| line and branch coverage | at least 90% | lane 100% and 100%, top 99.7% and 98.6% (RTL of `f00f0f1`) | `signoff --only coverage` (also in CI) |
-| mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 17 (r12); top 26 and 19 (RTL of `f00f0f1`) | `signoff --only mutants` in CI |
-| top DRC, LVS | no violation | none | sign-off, r28 |
+| scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 250 to 251 (0.40%), all shifted on the final netlists | own target check and scan flush, r09 and r28; r30's chain definitions (spine 10,771 flops, 185 lockup latches) |
+| line and branch coverage | at least 90% | lane 100% and 100%, top 99.7% and 98.6% (RTL of `26c3876`) | `signoff --only coverage` (also in CI) |
+| mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 17 (r12); top 26 and 19 (RTL of `26c3876`) | `signoff --only mutants` in CI |
+| top DRC, LVS | no violation | none | sign-off, r28, RTL before `26c3876` |
 
 ## Build and test
 
@@ -135,9 +122,9 @@ netlist pass with their bad inputs failing (r09). On r28's final top the target 
 the capture simulation and flat timing pass, and each twin fails on its bad input.
 
 The top's route stage and timing ECO run at 12 threads (`TOP_ROUTE_THREADS`); the ECO took 37 min and
-33.5 GB there (r25). Until r25 both ran at 4 threads, whatever their setting said: the route took 1 h
-33 min and 29 GB (r24). Nothing else large may run beside them on a 47 GB machine. Every other stage
-runs at 4 threads.
+33.5 GB there (r25, on a machine 1.8 to 2.4 times faster than r30's). Until r25 both ran at 4 threads,
+whatever their setting said: the route took 1 h 33 min and 29 GB (r24). Nothing else large may run beside
+them on a 47 GB machine. Every other stage runs at 4 threads.
 
 ## Layout
 
@@ -154,26 +141,35 @@ runs at 4 threads.
 
 ## Open items
 
-The top is not signed off from one clean rebuild, and release 1.0 has not been made. `signoff/pending`
-is empty: on r28's final database every check passes.
+The top is not signed off with the current RTL (`26c3876` and later) nor from one clean rebuild, and
+release 1.0 has not been made. `signoff/pending` is empty: on r28's final database, with the RTL
+before `26c3876`, every check passes.
 
+- The top with the current RTL: r30 has reached its detailed route. Its ECO, final stage, own checks,
+  hand-off and sign-off are still to run; the hand-off package was last built from r28.
 - Repeatability (r27): the flow does not repeat itself exactly. A clean rebuild of the same inputs
   flipped 2 cells at placement, changed 136 at the clock tree and routed to a hold 35 ps worse at FF
   than r24's, and its ECO did not close (setup -23.8 ps, hold -1.1 ps at FF, 1,467 router violations).
   r28's closure rests on r24's route; the margins the ECO works with are smaller than the spread
   between two builds. Whether the route's thread count (4 in r24, 12 in r27) adds to the spread was not
-  separated. The ECO's router stalling at 1,467 violations in r27 was not looked into.
+  separated. The ECO's router stopped after its 15 iterations with 1,467 violations in r27; since
+  `ffddcd8` the nets named in the router's report are routed once more, at most twice, which has not
+  yet run on a routed database. Two builds of the RTL of `26c3876` on this machine (r29, whose build
+  folder was lost before it was recorded, and r30) printed the same figures at every stage up to the
+  top's global route.
 - The ECO's two rounds have run together only by hand (r26's ECO at `1aad951`, then r28's slew round);
   no make run of both has ended.
 - Slew history: r23 had 73 pins over through the die-edge margins (closed in r24 by blocking them), r24
   15, r25 10 on three nets that detour in the spine's east side band, r26 4 after buffers at their
   drivers, r28 none after the slew round.
 - `levels`: the lane's sign-off records the spine's RTL too, so it must run again after any spine
-  change. It passed again with the RTL of `7dcfd1e`. r23's full sign-off failed it because r23's build
-  folder held no lane run; with the lane's run copied there, it passes.
+  change. The lane's sign-off of r30 holds the RTL of `26c3876`; the top's `levels` reads it when the
+  top's sign-off runs. r23's full sign-off failed it because r23's build folder held no lane run; with
+  the lane's run copied there, it passes.
 - Run time: `make signoff` from a clean checkout reached the top's final stage in 3 h 3 min (r27), with
-  the route and the ECO at 12 threads; with the sign-off runs beside the own checks, a full run is
-  estimated at four hours. It has not ended as one target, so release 1.0 has not been made.
+  the route and the ECO at 12 threads. On the machine of r30 the same stages take 1.8 to 2.4 times as
+  long, about eight hours for a full run. It has not ended as one target, so release 1.0 has not been
+  made.
 - Top mutants: 26 of 30, and 19 of 20 in control. The five survivors change nothing that the
   specification defines at the ports:
   - A line-buffer SRAM wrapper also captures after a write, but its queue and BIST take the data two
