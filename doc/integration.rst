@@ -467,15 +467,15 @@ estimates at both levels. Power and drop rest on the fixed power per macro and a
 
 The top has not been laid out to the end with the current RTL, whose spine changed at ``26c3876`` (reset
 edges of ``cfg_rdata``, ``m_axis_tkeep``, ``m_axis_tlast`` and ``LEN_IN``). Its clean rebuild r30 has
-reached the detailed route (placement +62.8 ps at SS, -25.4 ps setup at SS and -3.3 ps hold at FF on the
-repaired global routes), and the lane of r30 is signed off with the release bars. The pins, clock
-arrivals, drop and power given here come from databases with the RTL before that change. The pin plan and
-the floorplan did not change with it.
+routed it with no router violation (placement +62.8 ps at SS, -60.0 ps setup at SS and +2.5 ps hold at FF
+on the routed database before the ECO), and the lane of r30 is signed off with the release bars. The
+pins, clock arrivals, drop and power given here come from databases with the RTL before that change. The
+pin plan and the floorplan did not change with it.
 
 The full sign-off of the top's final database of r28 (RTL before ``26c3876``) passes all its checks:
 setup and hold in all four modes at all corners (+5.4 ps setup at SS, +2.8 ps hold), slew (at most
-317.8 ps at SS) and load, routing, LVS, DRC, clocks, static IR drop (1.45% against 1.8%, an estimate on the
-typical-only SRAM views), gatesim, equivalence, crossings, parasitics, corners, macros, sdc, constrained
+317.8 ps at SS) and load, routing, LVS, DRC, clocks, static IR drop (1.45% against 1.8%, an estimate
+on the typical-only SRAM views), gatesim, equivalence, crossings, parasitics, corners, macros, sdc, constrained
 and exceptions. Flat timing of r28 gives +2.1 ps setup at SS and +2.8 ps hold. That database is not a
 clean rebuild: a clean rebuild of the same inputs (r27) placed 2 cells differently, and its top missed
 setup, hold and routing after its ECO. The top is therefore not yet signed off from one clean rebuild.

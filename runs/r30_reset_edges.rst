@@ -5,8 +5,8 @@ r30 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of ``a67f9be`` 
 folder. Its RTL is that of ``26c3876`` (``cfg_rdata``, ``m_axis_tkeep`` and ``m_axis_tlast`` follow the
 reset terms of their valid signals, and ``LEN_IN`` follows only ``cfg_rst_n``), and its flow carries the
 ECO's router passes of ``ffddcd8``. The lane's RTL and flow inputs are those of r14. The run started at
-03:43 and was still in the top's detailed route when this record was written (07:45). What follows is
-read from its reports up to that point.
+03:43 and was in the top's timing ECO when this record was written (09:10). What follows is read from
+its reports up to that point.
 
 r29 was a build of the same RTL and flow inputs on the same kind of machine. It was stopped during the
 top's detailed route, and its build folder was lost before it was recorded. Every figure that r29's run
@@ -18,7 +18,7 @@ Stage times
 .. code-block:: none
 
    lane  synth 39.66 s, floorplan 23.73 s, place 237.78 s, cts 389.39 s, route 7925.68 s (12.4 GB), final 31.89 s
-   top   synth 72.56 s, floorplan 33.34 s, place 1545 s, cts 1229.87 s (3.6 GB), route started at 07:13
+   top   synth 72.56 s, floorplan 33.34 s, place 1545 s, cts 1229.87 s (3.6 GB), route 6291.30 s (31.6 GB)
 
 The lane's route runs at 4 threads, the top's route at 12. This machine runs the flow 1.8 to 2.4 times
 slower than r27's (lane route 2 h 12 min against 56 min, top placement 26 min against 12, clock tree
@@ -87,7 +87,28 @@ Global route, before and after the route stage's repair:
    func fast setup worst slack 204.9 ps, hold worst slack -3.3 ps (global routes, repaired)
 
 r24, the route under r28's closure, had 7 markers and -85.3 ps setup and -7.2 ps hold at SS after the
-repair (RTL before ``26c3876``). The layout at placement:
+repair (RTL before ``26c3876``).
+
+Detailed route, at 12 threads, and the ECO's first figures on its extracted routes:
+
+.. code-block:: none
+
+   violations by iteration: 20251 3071 2101 96 14 13 13 0
+   detailed route violations 0
+   clock skew 413.9 ps setup, -405.5 ps hold (extracted)
+   full round on 5_route
+   func slow setup worst slack -60.0 ps, hold worst slack 8.1 ps (routed, before)
+   func fast setup worst slack 206.9 ps, hold worst slack 2.5 ps (routed, before)
+   func slow setup worst slack 10.9 ps, hold worst slack -10.7 ps (460 cells swapped to a faster flavor)
+   func fast setup worst slack 206.9 ps, hold worst slack -17.8 ps (460 cells swapped to a faster flavor)
+   func slow setup worst slack 10.9 ps, hold worst slack 8.1 ps (4 cells swapped to RVT for hold)
+   func fast setup worst slack 206.9 ps, hold worst slack -9.3 ps (4 cells swapped to RVT for hold)
+   func slow setup worst slack 10.9 ps, hold worst slack 8.1 ps (7 buffers at the drivers of 10 pins left over their slew or load limit)
+
+Before the ECO, r30's extracted routes are 33 ps better in setup at SS than r24's (-92.7 ps) and r27's
+(-93.6 ps), and its hold at FF (+2.5 ps) is met where r24's (-3.8 ps) and r27's (-39.4 ps) were not. The
+ECO's figures above are on estimates for the changed nets, before its hold buffers, its reroute and its
+slew round. The layout at placement:
 
 .. image:: pictures/top_r30_place.png
    :alt: r30, the top after placement
@@ -95,6 +116,7 @@ repair (RTL before ``26c3876``). The layout at placement:
 Not run
 -------
 
-At the time of this record the top's detailed route, its ECO (both rounds), final stage, own checks,
-hand-off and sign-off of r30 had not run. The top is therefore not signed off with the RTL of
-``26c3876``, and release 1.0 has not been made.
+At the time of this record the rest of the top's ECO (hold buffers, reroute of the changed nets, the
+router passes of ``ffddcd8`` if violations are left, and the slew round), the final stage, the own checks,
+the hand-off and the top's sign-off of r30 had not run. The top is therefore not signed off with the RTL
+of ``26c3876``, and release 1.0 has not been made.

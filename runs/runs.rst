@@ -660,12 +660,12 @@ from the clock tree and global routing on, so those columns are empty until then
      - :doc:`r30_reset_edges`
    * - r30
      - top
-     - clean rebuild with the RTL of ``26c3876``, global route (detailed route running)
-     - -25.4
+     - clean rebuild with the RTL of ``26c3876``, detailed route (ECO running)
+     - -60.0
      -
-     - +9.5 (SS), -3.3 (FF)
+     - +8.1 (SS), +2.5 (FF)
      - 22 markers
-     -
+     - 0
      - 52,728 (placed)
      - 7,860 (placed)
      - :doc:`r30_reset_edges`

@@ -30,9 +30,9 @@ fails on the RTL before that commit. The lane's RTL is unchanged.
   applicable in that clone, passes on the same files here) and the figures of r14: setup +65.1 ps at SS
   and hold +8.1 ps at FF in all four modes, 34.6 mW ([runs/r30_reset_edges.rst](runs/r30_reset_edges.rst)).
 - Top: not signed off with the current RTL, and not yet laid out with it to the end. The same r30 run
-  reached the top's detailed route: placement +62.8 ps at SS, clock tree with 7,025 hold buffers (5.74%
-  of the cell area), 22 overflow markers at the first global route, and -25.4 ps setup at SS and -3.3 ps
-  hold at FF on the repaired global routes. Its detailed route, ECO, final stage, own checks, hand-off
+  routed the top with no router violation: placement +62.8 ps at SS, clock tree with 7,025 hold buffers
+  (5.74% of the cell area), 22 overflow markers at the first global route, and -60.0 ps setup at SS and
+  +2.5 ps hold at FF on the routed database before the ECO. Its ECO, final stage, own checks, hand-off
   and sign-off have not run to the end.
 - The last signed-off top, r28, has the RTL before `26c3876`: `SIGNOFF PASS urtica_fac`, 29 checks
   (setup +5.4 ps, hold +2.8 ps, slew at most 317.8 ps), own checks and flat timing passing, hand-off
@@ -145,7 +145,7 @@ The top is not signed off with the current RTL (`26c3876` and later) nor from on
 release 1.0 has not been made. `signoff/pending` is empty: on r28's final database, with the RTL
 before `26c3876`, every check passes.
 
-- The top with the current RTL: r30 has reached its detailed route. Its ECO, final stage, own checks,
+- The top with the current RTL: r30 has routed it with no violation. Its ECO, final stage, own checks,
   hand-off and sign-off are still to run; the hand-off package was last built from r28.
 - Repeatability (r27): the flow does not repeat itself exactly. A clean rebuild of the same inputs
   flipped 2 cells at placement, changed 136 at the clock tree and routed to a hold 35 ps worse at FF
