@@ -23,6 +23,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# the same, with one more line of settings that change the stage's result, such as a thread count
+define stamp_with
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 # run-time copy of the kit's Liberty, unpacked once
 $(LIB_DIR)/.unpacked:
 	@mkdir -p $(LIB_DIR)
@@ -119,7 +126,7 @@ include flow/scan.mk
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_LANE_CORES := 2
-SIGNOFF_TOP_CORES := 4
+SIGNOFF_TOP_CORES := 6
 signoff:
 	$(MAKE) lane-final lane-views
 	@mkdir -p $(SIGNOFF_OUT)

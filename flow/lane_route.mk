@@ -14,12 +14,17 @@ $(LANE)/4_cts.odb: $(LANE)/stamps/cts
 	  || (tail -n 20 $(LANE)/logs/4_cts.log; false)
 	cat $(LANE)/reports/cts_clock.txt
 
+# The lane's detailed routing runs alone, so it takes a thread count of its own, pinned like the rest
+# and kept in the stage's stamp: the router's result depends on it.
+LANE_ROUTE_THREADS := 12
+
 $(LANE)/stamps/route: $(LANE)/4_cts.odb flow/scripts/5_route.tcl flow/sdc/fac_lane.sdc $(PHYS_SCRIPTS) $(LANE_CONFIG) FORCE
-	$(stamp)
+	$(call stamp_with,threads $(LANE_ROUTE_THREADS))
 
 $(LANE)/5_route.odb: $(LANE)/stamps/route
 	@mkdir -p $(LANE)/logs
-	$(LANE_ENV) /usr/bin/time -f "route %e s %M kB" $(OPENROAD) flow/scripts/5_route.tcl -log $(LANE)/logs/5_route.log > /dev/null \
+	$(LANE_ENV) THREADS=$(LANE_ROUTE_THREADS) OMP_NUM_THREADS=$(LANE_ROUTE_THREADS) /usr/bin/time -f "route %e s %M kB" \
+	  openroad -no_init -exit -threads $(LANE_ROUTE_THREADS) flow/scripts/5_route.tcl -log $(LANE)/logs/5_route.log > /dev/null \
 	  || (tail -n 20 $(LANE)/logs/5_route.log; false)
 	sed -n '/Final congestion report/,/^Total/p' $(LANE)/logs/5_route.log > $(LANE)/reports/congestion.txt
 	cat $(LANE)/reports/congestion.txt $(LANE)/reports/route_slack.txt

@@ -93,12 +93,11 @@ $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 	cat $(TOP)/reports/cts_clock.txt
 
 $(TOP)/stamps/route: $(TOP)/4_cts.odb $(LANE_VIEW_FILES) flow/scripts/5_route.tcl flow/scripts/top_route_setup.tcl flow/sdc/urtica_fac.sdc $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
-	$(stamp)
+	$(call stamp_with,threads $(TOP_ROUTE_THREADS))
 
-# The top's detailed routing takes about 29 GB at 4 threads and most of the build's time, so it runs
-# alone at a thread count of its own, pinned like the rest. The count reaches the session through
-# THREADS, which load.tcl sets after the command line's -threads: until r25 the route and the ECO ran
-# at the default 4 threads (ORD-0030 in their logs), not at the 14 given here.
+# The top's detailed routing and ECO take most of the build's time, so they run alone at a thread
+# count of their own, pinned like the rest and kept in their stamps. The count reaches the session
+# through THREADS, which load.tcl sets after the command line's -threads.
 TOP_ROUTE_THREADS := 12
 
 $(TOP)/5_route.odb: $(TOP)/stamps/route
@@ -121,7 +120,7 @@ top-eco: $(TOP)/5_eco.odb $(TOP)/reports/5_eco_slack.txt
 $(TOP)/stamps/eco: $(TOP)/5_route.odb $(TOP)/5_route.spef $(LANE_VIEW_FILES) flow/scripts/5_eco.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_vt_hold.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_guides.tcl flow/scripts/eco_slew.tcl \
     flow/scripts/top_port_registers.tcl flow/scripts/top_route_setup.tcl \
     flow/sdc/urtica_fac.sdc $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
-	$(stamp)
+	$(call stamp_with,threads $(TOP_ROUTE_THREADS))
 
 # Two rounds (5_eco.tcl): every repair on the routed database, then slew and load alone on the first
 # round's extraction.

@@ -121,10 +121,11 @@ and `flat-timing`. On the lane, the target checks and the scan flush on the fina
 netlist pass with their bad inputs failing (r09). On r28's final top the target check, the scan flush,
 the capture simulation and flat timing pass, and each twin fails on its bad input.
 
-The top's route stage and timing ECO run at 12 threads (`TOP_ROUTE_THREADS`); the ECO took 37 min and
-33.5 GB there (r25, on a machine 1.8 to 2.4 times faster than r30's). Until r25 both ran at 4 threads,
-whatever their setting said: the route took 1 h 33 min and 29 GB (r24). Nothing else large may run beside
-them on a 47 GB machine. Every other stage runs at 4 threads.
+The top's route stage and timing ECO run at 12 threads (`TOP_ROUTE_THREADS`), and so does the lane's
+route stage (`LANE_ROUTE_THREADS`, from r32); each count is kept in its stage's stamp, since the router's
+result depends on it. The top's ECO took 37 min and 33.5 GB at 12 threads (r25, on a machine 1.8 to 2.4
+times faster than r30's). Nothing else large may run beside them on a 47 GB machine. Every other stage
+runs at 4 threads.
 
 ## Layout
 
