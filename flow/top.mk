@@ -82,7 +82,7 @@ TOP_MODES := func bist shift capture
 
 top-cts: $(TOP)/4_cts.odb $(TOP)/reports/4_cts_slack.txt
 top-route: $(TOP)/5_route.odb $(TOP)/reports/5_route_slack.txt
-top-final: $(TOP)/reports/5_eco_slack.txt $(TOP)/6_final.gds
+top-final: $(TOP)/reports/5_eco_fix_slack.txt $(TOP)/6_final.gds
 
 $(TOP)/stamps/cts: $(TOP)/3_place.odb $(LANE_VIEW_FILES) flow/scripts/4_cts.tcl flow/scripts/top_cts_fix.tcl flow/scripts/top_port_arrivals.tcl flow/scripts/top_tree_balance.tcl flow/scripts/top_clock_leaves.tcl flow/scripts/top_tree_taps.tcl flow/scripts/top_tree_pad.tcl flow/scripts/top_port_registers.tcl flow/sdc/urtica_fac.sdc $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
 	$(stamp)
@@ -108,14 +108,14 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 
 $(TOP)/reports/%_slack.txt: $(TOP)/%.odb flow/scripts/mode_slack.tcl
 	printf '%s\n' $(TOP_MODES) | xargs -P 4 -I {} env $(TOP_PHYS_ENV) SLACK_DB=$< \
-	  SLACK_SPEF=$(if $(filter 5_route 5_eco,$*),$(TOP)/$*.spef) SLACK_MODE={} SLACK_REPORT=$(TOP)/reports/$*_{}.txt \
+	  SLACK_SPEF=$(if $(filter 5_route 5_eco 5_eco_fix,$*),$(TOP)/$*.spef) SLACK_MODE={} SLACK_REPORT=$(TOP)/reports/$*_{}.txt \
 	  openroad -no_init -exit -threads 1 flow/scripts/mode_slack.tcl -log $(TOP)/logs/$*_{}.log > $(TOP)/logs/$*_slack.out
 	cat $(foreach mode,$(TOP_MODES),$(TOP)/reports/$*_$(mode).txt) > $@
 	cat $@
 
 # timing ECO on the routed top, with extracted parasitics and rerouting of the changed nets only
 .PHONY: top-eco
-top-eco: $(TOP)/5_eco.odb $(TOP)/reports/5_eco_slack.txt
+top-eco: $(TOP)/5_eco_fix.odb $(TOP)/reports/5_eco_fix_slack.txt
 
 $(TOP)/stamps/eco: $(TOP)/5_route.odb $(TOP)/5_route.spef $(LANE_VIEW_FILES) flow/scripts/5_eco.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_vt_hold.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_guides.tcl flow/scripts/eco_slew.tcl \
     flow/scripts/top_port_registers.tcl flow/scripts/top_route_setup.tcl \
@@ -135,11 +135,22 @@ $(TOP)/5_eco.odb $(TOP)/5_eco.spef &: $(TOP)/stamps/eco
 	  || (tail -n 20 $(TOP)/logs/5_eco.log; false)
 	cat $(TOP)/reports/eco_slack.txt
 
-$(TOP)/stamps/final: $(TOP)/5_eco.odb flow/scripts/6_final.tcl $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
+# The fix round (5_eco_fix.tcl), on the slew round's database and extraction: buffers that drive a pin
+# over its slew or load limit are sized up, and hold is repaired again with every net extracted.
+$(TOP)/stamps/eco_fix: $(TOP)/5_eco.odb $(TOP)/5_eco.spef flow/scripts/5_eco_fix.tcl flow/scripts/eco_guides.tcl \
+    flow/scripts/top_route_setup.tcl flow/sdc/urtica_fac.sdc $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
+	$(call stamp_with,threads $(TOP_ROUTE_THREADS))
+
+$(TOP)/5_eco_fix.odb $(TOP)/5_eco_fix.spef &: $(TOP)/stamps/eco_fix
+	$(TOP_PHYS_ENV) THREADS=$(TOP_ROUTE_THREADS) OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) /usr/bin/time -f "eco fix round %e s %M kB" \
+	  openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/scripts/5_eco_fix.tcl -log $(TOP)/logs/5_eco_fix.log > /dev/null \
+	  || (tail -n 20 $(TOP)/logs/5_eco_fix.log; false)
+
+$(TOP)/stamps/final: $(TOP)/5_eco_fix.odb flow/scripts/6_final.tcl $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
 	$(stamp)
 
 $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/6_final.def &: $(TOP)/stamps/final
-	$(TOP_PHYS_ENV) /usr/bin/time -f "final %e s %M kB" $(OPENROAD) flow/scripts/6_final.tcl -log $(TOP)/logs/6_final.log > /dev/null \
+	$(TOP_PHYS_ENV) FINAL_SOURCE=5_eco_fix /usr/bin/time -f "final %e s %M kB" $(OPENROAD) flow/scripts/6_final.tcl -log $(TOP)/logs/6_final.log > /dev/null \
 	  || (tail -n 20 $(TOP)/logs/6_final.log; false)
 	cat $(TOP)/reports/final.txt
 

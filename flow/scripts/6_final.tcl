@@ -1,7 +1,9 @@
 source flow/scripts/load.tcl
 read_physical
-# routed database, or the ECO's where configured
-if {![info exists final_source]} {
+# routed database, or the ECO's where configured; make names the ECO's last round (FINAL_SOURCE)
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set final_source $::env(FINAL_SOURCE)
+} elseif {![info exists final_source]} {
   set final_source 5_route
 }
 read_db $out/$final_source.odb

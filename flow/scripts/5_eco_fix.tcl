@@ -1,0 +1,251 @@
+# The ECO's fix round (flow/top.mk), on the slew round's database and extraction, where every net has
+# its extracted values. Two misses outlive the first two rounds (r32):
+# - A scan enable net of 49 loads, which eco_slew.tcl had given a BUFx4f at its driver in each round,
+#   left 33 pins at up to 453 ps against the 320 ps slew limit at SS: the buffer was weaker than the
+#   net. Here every buffer that drives a net with a pin over its slew or load limit at SS is sized up
+#   to the strongest buffer, in place.
+# - Hold buffers placed on estimates missed by 10.7 ps once routed: the full round read +10.0 ps of
+#   hold at SS, and its extraction -0.7 ps on seven staging SRAM outputs. Here hold is repaired again,
+#   in every hold mode, with the extracted values.
+# What changes is legalized and rerouted as in 5_eco.tcl. With nothing to change the database passes
+# on as it is.
+source flow/scripts/load.tcl
+read_physical
+read_timing
+set eco_source 5_eco
+set eco_target 5_eco_fix
+read_db $out/$eco_source.odb
+set_parasitics
+apply_dont_use
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+set eco_fix_buffer BUFx16f_ASAP7_75t_L
+set eco_fix_hold_margin 10
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+if {![info exists global_route_args]} {
+  set global_route_args {}
+}
+if {[info exists route_setup_script]} {
+  source $route_setup_script
+}
+
+proc annotate {} {
+  global out eco_source
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/$eco_source.spef
+  }
+}
+proc report_line {what} {
+  global out
+  set handle [open $out/reports/eco_slack.txt a]
+  foreach corner {slow fast} {
+    puts $handle [format "func %s setup worst slack %.1f ps, hold worst slack %.1f ps (%s)" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] $what]
+  }
+  close $handle
+}
+annotate
+read_constraints func
+annotate
+set handle [open $out/reports/eco_slack.txt a]
+puts $handle "fix round on $eco_source"
+close $handle
+report_line "routed, before"
+
+# cells and nets as routed; a flavor swap keeps footprint and pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+proc cell_footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
+  lassign [$inst getLocation] x y
+  return [list $name $x $y]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  dict set before [$inst getName] [cell_footprint $inst]
+}
+set net_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set net_before [$net getName] [net_pins $net]
+}
+proc cell_changed {inst} {
+  global before
+  set name [$inst getName]
+  return [expr {![dict exists $before $name] || [dict get $before $name] ne [cell_footprint $inst]}]
+}
+
+# slew and load: the buffers that drive a pin over its limit at SS, sized up in place
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators -corner slow
+set text [sta::redirect_string_end]
+set slew_pins {}
+foreach line [split $text \n] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    lappend slew_pins $name
+  }
+}
+set slew_pins [lsort -unique $slew_pins]
+set sized [dict create]
+set left 0
+foreach name $slew_pins {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet $name]
+  }
+  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+  set driver ""
+  if {$net ne ""} {
+    foreach candidate [get_pins -quiet -of_objects $net] {
+      if {[get_property $candidate direction] eq "output"} {
+        set driver $candidate
+      }
+    }
+  }
+  if {$driver eq ""} {
+    puts "eco fix: slew at $name, no driving cell found, left"
+    incr left
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set cell_name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {[dict exists $sized $cell_name]} continue
+  if {![regexp {^BUFx} $master] || $master eq $eco_fix_buffer} {
+    puts "eco fix: slew at $name, driven by $cell_name ($master), left"
+    incr left
+    continue
+  }
+  replace_cell $cell $eco_fix_buffer
+  dict set sized $cell_name $master
+  puts "eco fix: slew at $name, driver $cell_name from $master to $eco_fix_buffer"
+}
+report_line "[dict size $sized] buffers sized up for [llength $slew_pins] pins over their slew or load limit, $left left"
+
+# hold, in every hold mode, on the extracted values
+set eco_hold_modes [lsort -unique [concat func [expr {[info exists hold_modes] ? $hold_modes : {}}]]]
+foreach mode $eco_hold_modes {
+  read_constraints $mode
+  foreach port [get_ports -quiet {rst_n cfg_rst_n}] {
+    catch {unset_path_exceptions -hold -from $port}
+  }
+  repair_timing -hold -hold_margin $eco_fix_hold_margin
+}
+read_constraints func
+report_line "hold repaired over [join $eco_hold_modes /], placement estimate for new nets"
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![cell_changed $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# wires off the changed cells' nets and the nets whose pins changed
+set nets [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock] || ![cell_changed $inst]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_pins $net]} {
+    dict set nets $name $net
+  }
+}
+proc strip_wires {} {
+  global nets
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+strip_wires
+set handle [open $out/reports/eco_slack.txt a]
+puts $handle "cells changed $changed, nets rerouted [dict size $nets]"
+close $handle
+
+set violations -1
+if {[dict size $nets]} {
+  # guides from a full global route of the edited database without its signal wires (eco_guides.tcl)
+  write_db $out/5_eco_edit.odb
+  set handle [open $out/5_eco_nets.txt w]
+  puts $handle [join [dict keys $nets] \n]
+  close $handle
+  file delete $out/5_eco_guides.txt
+  if {[catch {exec openroad -no_init -exit -threads $::env(THREADS) flow/scripts/eco_guides.tcl \
+                -log $out/logs/${eco_target}_guides.log > /dev/null 2>@1} message]} {
+    error "eco fix: the guide session failed (see $out/logs/${eco_target}_guides.log): $message"
+  }
+  set tech [ord::get_db_tech]
+  set guided [dict create]
+  set handle [open $out/5_eco_guides.txt]
+  foreach line [split [string trim [read $handle]] \n] {
+    lassign $line name layer via_layer x0 y0 x1 y1
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco fix: guide for $name, which is not in the database"
+    }
+    if {![dict exists $guided $name]} {
+      $net clearGuides
+      dict set guided $name 1
+    }
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box 0
+  }
+  close $handle
+  set handle [open $out/reports/eco_slack.txt a]
+  puts $handle "guides for [dict size $guided] of [dict size $nets] rerouted nets from the full global route"
+  puts $handle [exec grep {^eco guides:} $out/logs/${eco_target}_guides.log]
+  close $handle
+
+  set route_args [expr {[info exists eco_detailed_route_args] ? $eco_detailed_route_args : {}}]
+  pin_access
+  detailed_route -output_drc $out/reports/eco_fix_drc.rpt -verbose 1 {*}$route_args
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations > 0} {
+    error "eco fix: $violations router violations left, see $out/reports/eco_fix_drc.rpt"
+  }
+}
+global_connect
+write_db $out/$eco_target.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/$eco_target.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/$eco_target.spef
+}
+report_line "extracted, after"
+set handle [open $out/reports/eco_slack.txt a]
+puts $handle [format "%d pins over their slew limit and %d over their load limit on the extracted routes" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+puts $handle [expr {$violations >= 0 ? "detailed route violations $violations" : "detailed route not run, no net changed"}]
+close $handle
+puts [exec cat $out/reports/eco_slack.txt]
