@@ -129,6 +129,9 @@ foreach name $slew_pins {
   dict set sized $cell_name $master
   puts "eco fix: slew at $name, driver $cell_name from $master to $eco_fix_buffer"
 }
+# The sizing leaves the resizer's parasitics in a state that it refuses (EST-0104), so they are read
+# again; the sized cells' nets keep their names and pins, and so their extracted values.
+annotate
 report_line "[dict size $sized] buffers sized up for [llength $slew_pins] pins over their slew or load limit, $left left"
 
 # hold, in every hold mode, on the extracted values
