@@ -393,9 +393,9 @@ chains of the lanes, and ports 84 to 126 carry the chains of the spine.
      - 43
      - 10,771
      - 185
-     - r30
+     - r32
 
-In r30, each lane chain holds 247 or 248 flops and each spine chain 250 or 251 (22 of 250 and 21 of
+In r32, each lane chain holds 247 or 248 flops and each spine chain 250 or 251 (22 of 250 and 21 of
 251). All chains are loaded together in 251 shift cycles, which take 2.51 us at the 10 ns shift period.
 A lockup latch adds no shift cycle. The chain definitions, with the polarity at each point, are written
 by the place stage of each level and are part of the hand-off. The TDO flop is not on any chain.
@@ -465,30 +465,29 @@ The SRAM macros have typical views only. In place of slow and fast views, the co
 them twice the cell derate (10%). Timing figures that rest on a path through a macro are therefore
 estimates at both levels. Power and drop rest on the fixed power per macro and are estimates too.
 
-The top has not been laid out to the end with the current RTL, whose spine changed at ``26c3876`` (reset
-edges of ``cfg_rdata``, ``m_axis_tkeep``, ``m_axis_tlast`` and ``LEN_IN``). Its clean rebuild r30 has
-routed it with no router violation (placement +62.8 ps at SS, -60.0 ps setup at SS and +2.5 ps hold at FF
-on the routed database before the ECO), and the lane of r30 is signed off with the release bars. The
-pins, clock arrivals, drop and power given here come from databases with the RTL before that change. The
-pin plan and the floorplan did not change with it.
+The top's layout with the current RTL is r32, a clean rebuild whose ECO ends in a fix round. Its release
+sign-off passes every check but ``record``: setup +12.9 ps at SS and hold +9.4 ps in all four modes,
+slew (at most 306.4 ps at SS) and load, routing, LVS, DRC, clocks (port registers within 29.5 ps of the
+mean at SS, clock slew at most 49.1 ps at TT), static IR drop (1.51% against 1.8%, an estimate on the
+typical-only SRAM views), gatesim, equivalence, crossings, parasitics, corners, macros, sdc,
+constrained, exceptions, levels and mutants. ``record`` compares a run's figures with the recorded ones,
+which were r28's. Flat timing of r32 gives +12.9 ps setup at SS and +8.0 ps hold at FF. The lane of r32
+is signed off with the release bars, with r14's database and figures. The pins, clock arrivals and drop
+given here come from r28, whose RTL is that before ``26c3876``; the pin plan and the floorplan did not
+change with it.
 
-The full sign-off of the top's final database of r28 (RTL before ``26c3876``) passes all its checks:
-setup and hold in all four modes at all corners (+5.4 ps setup at SS, +2.8 ps hold), slew (at most
-317.8 ps at SS) and load, routing, LVS, DRC, clocks, static IR drop (1.45% against 1.8%, an estimate
-on the typical-only SRAM views), gatesim, equivalence, crossings, parasitics, corners, macros, sdc, constrained
-and exceptions. Flat timing of r28 gives +2.1 ps setup at SS and +2.8 ps hold. That database is not a
-clean rebuild: a clean rebuild of the same inputs (r27) placed 2 cells differently, and its top missed
-setup, hold and routing after its ECO. The top is therefore not yet signed off from one clean rebuild.
-The lane is signed off with shift-mode hold timed on the scan paths of its gated flops (r14), and a clean
-rebuild reproduced it exactly (r27).
+One scan chain of the top (chain 84, at ``u_out_slice.skid_q[512]_reg``) passes from one clock gate's
+branch to a clone of that gate without a lockup latch: the place stage's repair cloned the gate after
+the chains were stitched. Sign-off times shift hold across it and finds it met in r32, but a tester
+that skews the two branches apart beyond that margin would shift a wrong bit there.
 
 The top's constraints set the cells' slew limit of 320 ps on every pin of the design, so that it also
 holds at the lanes' pins, which the lane's timing view gives no limit, and at the ports.
 
 The hand-off of each level holds its GDS, final netlist, parasitics, LEF abstract, Liberty at three
 corners, constraints by mode and corner, chain definitions and the test protocol (see *Urtica-FAC hand-off
-package*). The package has been built from the final databases of r15 (r18), of r20 and of r28. It is
-to be built again by the clean rebuild that signs off the top.
+package*). The package has been built from the final databases of r15 (r18), of r20, of r28 and of
+r32.
 
 The power at 1.25 times the incompressible stream is the sum of the sign-off figures of the two levels.
 No run has measured the power of the engine in one piece (see `Power`_).

@@ -120,3 +120,6 @@ At the time of this record the rest of the top's ECO (hold buffers, reroute of t
 router passes of ``ffddcd8`` if violations are left, and the slew round), the final stage, the own checks,
 the hand-off and the top's sign-off of r30 had not run. The top is therefore not signed off with the RTL
 of ``26c3876``, and release 1.0 has not been made.
+
+The run ended with its working period during the ECO's full round, and its build folder was not kept.
+r32 rebuilt the same RTL from an empty folder (:doc:`r32_release_rebuild`).

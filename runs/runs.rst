@@ -669,3 +669,25 @@ from the clock tree and global routing on, so those columns are empty until then
      - 52,728 (placed)
      - 7,860 (placed)
      - :doc:`r30_reset_edges`
+   * - r32
+     - lane
+     - clean rebuild (``make signoff``, release bars), route at 12 threads, final, sign-off (SIGNOFF PASS)
+     - +65.1
+     - 0
+     - +8.1 (FF)
+     -
+     - 0
+     - 21,418 (synthesis)
+     - 3,927
+     - :doc:`r32_release_rebuild`
+   * - r32
+     - top
+     - clean rebuild with the RTL of ``26c3876``, ECO in three rounds, final, sign-off (every check but ``record``)
+     - +12.9
+     - 0
+     - +9.4 (sign-off)
+     - 22 markers
+     - 0
+     - 50,508 (synthesis)
+     - 8,886
+     - :doc:`r32_release_rebuild`

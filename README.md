@@ -7,7 +7,7 @@ AXI4-Stream output. The top `urtica_fac` holds four copies of the hardened lane 
 a central spine with the distributor, the output compactor, a 512-beat staging FIFO, a length table, the
 register port, memory BIST and an IEEE 1149.1 TAP. There are 21 SRAM macros.
 
-![final top with its four lanes (r28)](runs/pictures/top_r28_final.png)
+![final top with its four lanes (r32)](runs/pictures/top_r32_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst)
@@ -16,34 +16,47 @@ and the scan test protocol in [doc/test_protocol.rst](doc/test_protocol.rst). Ru
 
 ## State
 
-Figures name the runs that made them (runs/). r30's come from the RTL and flow of `a67f9be`; the commits
+Figures name the runs that made them (runs/). r32's come from the RTL and flow of `98eeef5`; the commits
 after it up to this page's change documents and run records only.
 
-The spine's RTL changed after the top's last signed-off layout. Since `26c3876` it holds `cfg_rdata` at 0
-from the cycle in which the register port reset cuts `cfg_ack`, drops `m_axis_tkeep` and `m_axis_tlast`
-in the same cycle as `m_axis_tvalid` at `rst_n`, and keeps `LEN_IN` through `rst_n`, as *Urtica-FAC
-interface* (Register port, Output stream, Resets) requires. The bench's `resets` run checks each case and
-fails on the RTL before that commit. The lane's RTL is unchanged.
+Since `26c3876` the spine holds `cfg_rdata` at 0 from the cycle in which the register port reset cuts
+`cfg_ack`, drops `m_axis_tkeep` and `m_axis_tlast` in the same cycle as `m_axis_tvalid` at `rst_n`, and
+keeps `LEN_IN` through `rst_n`, as *Urtica-FAC interface* (Register port, Output stream, Resets)
+requires. The bench's `resets` run checks each case and fails on the RTL before that commit. The lane's
+RTL is unchanged.
 
-- Lane: signed off. r30, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of `a67f9be` with an
-  empty build folder, gives `SIGNOFF PASS fac_lane` with the release bars (28 checks; `lock`, not
-  applicable in that clone, passes on the same files here) and the figures of r14: setup +65.1 ps at SS
-  and hold +8.1 ps at FF in all four modes, 34.6 mW ([runs/r30_reset_edges.rst](runs/r30_reset_edges.rst)).
-- Top: not signed off with the current RTL, and not yet laid out with it to the end. The same r30 run
-  routed the top with no router violation: placement +62.8 ps at SS, clock tree with 7,025 hold buffers
-  (5.74% of the cell area), 22 overflow markers at the first global route, and -60.0 ps setup at SS and
-  +2.5 ps hold at FF on the routed database before the ECO. Its ECO, final stage, own checks, hand-off
-  and sign-off have not run to the end.
-- The last signed-off top, r28, has the RTL before `26c3876`: `SIGNOFF PASS urtica_fac`, 29 checks
-  (setup +5.4 ps, hold +2.8 ps, slew at most 317.8 ps), own checks and flat timing passing, hand-off
-  built and simulated ([runs/r28_slew_round.rst](runs/r28_slew_round.rst)). It was not a clean rebuild,
-  and a clean rebuild of the same inputs (r27) missed setup, hold and routing after its ECO.
+r32 is `make signoff SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder, restarted
+three times in the same folder as the flow changed under it (lane route threads, the ECO's fix round, a
+mend of that round); each restart kept only stages whose inputs' content had not changed
+([runs/r32_release_rebuild.rst](runs/r32_release_rebuild.rst)).
+
+- Lane: signed off. `SIGNOFF PASS fac_lane` with the release bars (28 checks; `lock`, not applicable in
+  a clone outside this checkout, passes on the same files here), with r14's figures and database: setup
+  +65.1 ps at SS and hold +8.1 ps at FF in all four modes, 34.6 mW. Its target checks and scan flush on
+  the final netlist pass, and their bad inputs fail.
+- Top: not signed off. r32's release sign-off of the top passes 28 checks, among them slack (+12.9 ps
+  setup at SS, +9.4 ps hold, all four modes), electrical (slew at most 306.4 ps at SS), routing, DRC,
+  LVS, static IR drop (1.51%, an estimate on the typical-only SRAM views), levels and mutants, and fails
+  `record` alone: `runs/signoff.csv` held r28's figures, and r32's cell area (8,885.5 um2 against
+  9,090.8), wire length (818,010 um against 886,910) and excepted endpoints (1,159 against 1,223) lie
+  outside its tolerance. A run with `--record` (without the release bars, which the command refuses
+  together with it) is writing r32's figures to `runs/signoff.csv`; it had not ended when this was
+  written.
+- Top own checks on r32's final database: the scan flush (43 chains), the capture simulation, flat
+  timing (+12.9 ps setup at SS, +8.0 ps hold at FF) and the reset check pass, and each bad input fails.
+  The target check fails on one item: a scan chain passes from one clock gate's branch to another's
+  without a lockup latch (chain 84 at `u_out_slice.skid_q[512]_reg`), because the place stage's repair
+  cloned the clock gate `u_out_slice.g_word[0].u_skid_gate` after the chains were stitched. Shift hold
+  across that crossing is timed by sign-off and met; the check's rule is not.
+- Hand-off: built from r32's final databases (GDS, netlists, SPEF, LEF, Liberty and constraints by
+  corner and mode, chain definitions). Of its netlist simulations the scan shift passes (127 chains);
+  the TAP and BIST simulations had not ended when this was written.
 - Release 1.0 has not been made.
 
-This machine runs the flow 1.8 to 2.4 times slower than the one of r27 (r30: lane route 2 h 12 min, top
-placement 26 min and clock tree 20 min, against 56, 12 and 11 min). At that ratio a full `make signoff`
-takes about eight hours here. Every stage reruns only when its inputs' content changes, so a build
-folder that is kept resumes at the first stage not yet made.
+This machine ran r32 in about 4 h 15 min up to the end of the ECO (lane route 29 min at 12 threads, top
+placement 17 min, clock tree 14 min, route 45 min, the ECO's three rounds 1 h 57 min). Every stage
+reruns only when its inputs' content changes, so a build folder that is kept resumes at the first stage
+not yet made.
 
 **RTL freeze.** The RTL was frozen at commit `45f34fa`. Eight changes to the spine followed, seven for a
 miss in the reports and one for failing tests: the output slice's skid select is registered, the staging
@@ -62,27 +75,27 @@ area. A later RTL change needs a reason from a report, a review finding or a fai
 | incompressible throughput | at least 15.5 words a cycle | 15.515 | bench run `workload` (RTL) |
 | compressible throughput | 16.0 words a cycle | 16.000 | bench run `compressible` (RTL) |
 | latency, group's last input word to last output word | at most 34 cycles | 31 | bench runs `compressible`, `chunks` (RTL) |
-| lane setup and hold, four modes, SS and FF | 0 ps or more | +65.1 ps setup (SS), +8.1 ps hold (FF) | sign-off, r14 and r30 |
-| lane static IR drop | at most 0.6% (the lane's share of 3%) | 0.52% | sign-off, r14 (estimate, typical-only SRAM views); passed in r30 |
-| lane DRC, LVS, routing | no violation | none | sign-off, r14 and r30 |
-| lane cells | planned 23,000 | 21,418 synthesis, 24,995 placed | sign-off, r14; synthesis 21,418 in r30 |
+| lane setup and hold, four modes, SS and FF | 0 ps or more | +65.1 ps setup (SS), +8.1 ps hold (FF) | sign-off, r14, r30 and r32 |
+| lane static IR drop | at most 0.6% (the lane's share of 3%) | 0.52% | sign-off, r14 (estimate, typical-only SRAM views); passed in r30 and r32 |
+| lane DRC, LVS, routing | no violation | none | sign-off, r14, r30 and r32 |
+| lane cells | planned 23,000 | 21,418 synthesis, 24,995 placed | sign-off, r14; synthesis 21,418 in r32 |
 | lane outline and utilization | 1.5:1 at 46% | 97.0 x 145.5 um, 46.06% at the floorplan | r09 |
-| top setup, four modes, SS and FF | 0 ps or more | +5.4 ps at SS | sign-off, r28 (final, after the ECO), RTL before `26c3876` |
-| top hold, four modes, SS and FF | 0 ps or more | met in all four modes, +2.8 ps | sign-off, r28, RTL before `26c3876` |
-| top routing | no violation | none; the ECO's detailed router ended with none | sign-off, r28, RTL before `26c3876` |
-| top static IR drop | at most 1.8% | 1.45% (10.1 mV) | sign-off, r28 (estimate, typical-only SRAM views), RTL before `26c3876` |
-| top slew | at most 320 ps | none over, worst 317.8 ps at SS | sign-off, r28, RTL before `26c3876` |
-| top clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | 41.4 ps at SS, 51.3 ps | sign-off, r28, RTL before `26c3876` |
-| top flat timing, lanes' netlists and parasitics | 0 ps or more | +2.1 ps setup at SS, +2.8 ps hold | `make flat-timing`, r28, RTL before `26c3876` |
-| top cells at synthesis (lanes as blocks) | planned about 49,000 (first synthesis), bar 98,000 | 50,521; 50,517 in the flow's count with the RTL of `26c3876` | sign-off, r28; flow synthesis, r30 |
-| top die and channels | about 620 x 150 um, channels at most 12 um | 620.1 x 149.9 um, widest channel 11.678 um | own target check, r28 |
-| outline at RTL freeze (goal) | lane at most 14,200 um2, top at most 93,000 um2 | 14,122 um2, 92,927 um2 | sign-off goals, r14 (lane) and r28 (top) |
-| SLVT share | at most 28% of instances | lane 0.69%, top 1.42% | own target check, r09 and r28 |
-| hold buffers | under 10% of cell area | lane 3.62%, top 6.93% | own target check, r09 and r28 |
-| scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 250 to 251 (0.40%), all shifted on the final netlists | own target check and scan flush, r09 and r28; r30's chain definitions (spine 10,771 flops, 185 lockup latches) |
+| top setup, four modes, SS and FF | 0 ps or more | +12.9 ps at SS | sign-off, r32 (final, after the ECO) |
+| top hold, four modes, SS and FF | 0 ps or more | met in all four modes, +9.4 ps | sign-off, r32 |
+| top routing | no violation | none; each ECO round's detailed router ended with none | sign-off, r32 |
+| top static IR drop | at most 1.8% | 1.51% (10.5 mV) | sign-off, r32 (estimate, typical-only SRAM views) |
+| top slew | at most 320 ps | none over, worst 306.4 ps at SS | sign-off, r32 |
+| top clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | 29.5 ps at SS in `func`, 49.1 ps | sign-off, r32 |
+| top flat timing, lanes' netlists and parasitics | 0 ps or more | +12.9 ps setup at SS, +8.0 ps hold at FF | `make flat-timing`, r32 |
+| top cells at synthesis (lanes as blocks) | planned about 49,000 (first synthesis), bar 98,000 | 50,508; 50,517 in the flow's count | sign-off and flow synthesis, r32 |
+| top die and channels | about 620 x 150 um, channels at most 12 um | 620.1 x 149.9 um, widest channel 11.678 um | own target check, r32 |
+| outline at RTL freeze (goal) | lane at most 14,200 um2, top at most 93,000 um2 | 14,122 um2, 92,927 um2 | sign-off goals, r32 |
+| SLVT share | at most 28% of instances | lane 0.69%, top 1.18% | own target check, r32 |
+| hold buffers | under 10% of cell area | lane 3.91%, top 6.98% | own target check, r32 |
+| scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 250 to 251 (0.40%), all shifted on the final netlists | own target check and scan flush, r32 (spine 10,771 flops, 185 lockup latches) |
 | line and branch coverage | at least 90% | lane 100% and 100%, top 99.7% and 98.6% (RTL of `26c3876`) | `signoff --only coverage` (also in CI) |
 | mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 17 (r12); top 26 and 19 (RTL of `26c3876`) | `signoff --only mutants` in CI |
-| top DRC, LVS | no violation | none | sign-off, r28, RTL before `26c3876` |
+| top DRC, LVS | no violation | none | sign-off, r32 |
 
 ## Build and test
 
@@ -107,7 +120,7 @@ Stages, each saving its database under `build/` and rerunning when the content o
 |---|---|
 | `lane-synth` `lane-floorplan` `lane-place` `lane-cts` `lane-route` `lane-final` | lane netlist, databases, GDS |
 | `lane-views` | lane abstract and timing views for the top, from the finished lane, one corner a session |
-| `top-synth` `top-floorplan` `top-place` `top-cts` `top-route` `top-eco` `top-final` | top databases, the timing ECO on the routed top, and the GDS with the lane merged |
+| `top-synth` `top-floorplan` `top-place` `top-cts` `top-route` `top-eco` `top-final` | top databases, the timing ECO on the routed top in three rounds (full, slew, fix), and the GDS with the lane merged |
 | `flat-timing` | both netlists with their parasitics in `sta`, four modes at SS and FF |
 | `handoff` | GDS, netlists, SPEF, LEF and Liberty by corner, standalone constraints by mode and corner, chain definitions in JSON, the test protocol and the netlist simulations' logs, for both levels (doc/handoff.rst) |
 | `signoff` | every level from a clean checkout to GDS, the own checks below with their bad inputs, the hand-off and `signoff run` at both levels (`SIGNOFF_FLAGS=--release` for the release bars; each run's output in `build/signoff/NAME.txt`) |
@@ -117,9 +130,9 @@ defect: `lane-check` (floorplan), `lane-targets` and `top-targets` (SLVT share, 
 arrivals, chain balance, lockups, pin edges, channels, layers), `lane-scan-flush` and `top-scan-flush`
 (shift through every chain in Icarus; in CI on the placed lane, in `make signoff` on each level's final
 netlist), `top-capture` (one clock port pulsed in a capture, for each of the three clocks), `reset-check`
-and `flat-timing`. On the lane, the target checks and the scan flush on the final
-netlist pass with their bad inputs failing (r09). On r28's final top the target check, the scan flush,
-the capture simulation and flat timing pass, and each twin fails on its bad input.
+and `flat-timing`. On r32's final lane the target checks and the scan flush pass. On r32's final top
+the scan flush, the capture simulation, the reset check and flat timing pass, and the target check fails
+on one item (`scan:lockups`, see Open items). Each twin fails on its bad input.
 
 The top's route stage and timing ECO run at 12 threads (`TOP_ROUTE_THREADS`), and so does the lane's
 route stage (`LANE_ROUTE_THREADS`, from r32); each count is kept in its stage's stamp, since the router's
@@ -142,35 +155,33 @@ runs at 4 threads.
 
 ## Open items
 
-The top is not signed off with the current RTL (`26c3876` and later) nor from one clean rebuild, and
-release 1.0 has not been made. `signoff/pending` is empty: on r28's final database, with the RTL
-before `26c3876`, every check passes.
+Release 1.0 has not been made. `signoff/pending` is empty.
 
-- The top with the current RTL: r30 has routed it with no violation. Its ECO, final stage, own checks,
-  hand-off and sign-off are still to run; the hand-off package was last built from r28.
-- Repeatability (r27): the flow does not repeat itself exactly. A clean rebuild of the same inputs
-  flipped 2 cells at placement, changed 136 at the clock tree and routed to a hold 35 ps worse at FF
-  than r24's, and its ECO did not close (setup -23.8 ps, hold -1.1 ps at FF, 1,467 router violations).
-  r28's closure rests on r24's route; the margins the ECO works with are smaller than the spread
-  between two builds. Whether the route's thread count (4 in r24, 12 in r27) adds to the spread was not
-  separated. The ECO's router stopped after its 15 iterations with 1,467 violations in r27; since
-  `ffddcd8` the nets named in the router's report are routed once more, at most twice, which has not
-  yet run on a routed database. Two builds of the RTL of `26c3876` on this machine (r29, whose build
-  folder was lost before it was recorded, and r30) printed the same figures at every stage up to the
-  top's global route.
-- The ECO's two rounds have run together only by hand (r26's ECO at `1aad951`, then r28's slew round);
-  no make run of both has ended.
+- Top scan lockups (r32): the top's target check fails on one chain crossing between clock gate
+  branches without a lockup latch, made when the place stage's repair cloned a clock gate after
+  stitching. The place stage must keep clock gates from being cloned, or stitch after the last repair;
+  either changes the top from placement on, and has not been run.
+- `eco_slew.tcl` gives every net left over its slew or load limit a BUFx4f at its driver. On a scan
+  enable net of 49 loads that buffer was weaker than the net's driver, and r32's first two ECO rounds
+  raised the pins over the limit from 10 to 36. The fix round (`5_eco_fix.tcl`) sizes such buffers up;
+  `eco_slew.tcl` itself is unchanged, since a change to it reruns the ECO's full round.
+- `5_eco_fix.tcl` repeats the reroute and extraction steps of `5_eco.tcl` (guides from `eco_guides.tcl`,
+  detailed route, extraction) as a second copy, with smaller shared pieces of `5_route.tcl` (the
+  legalization around locked cells), `eco_guides.tcl` (the routing setup) and `eco_slew.tcl` (reading
+  the timer's violators), as `duplicates` reports them; and the top's configuration still names `5_eco` as
+  `final_source`, which make overrides with `FINAL_SOURCE=5_eco_fix`. Merging them changes the ECO
+  stage's inputs and reruns it.
+- Repeatability: r29, r30 and r32 printed the same figures at every stage up to the top's detailed
+  route and its ECO's first round, and the lane's detailed router at 12 threads gave the same database
+  as at 4. r27, on another machine, did not repeat r24 (2 cells placed differently, hold 35 ps worse at
+  FF after routing). The ECO's passes of `ffddcd8` over violations left by the router have not run
+  on a routed database, since no ECO round since has left one.
 - Slew history: r23 had 73 pins over through the die-edge margins (closed in r24 by blocking them), r24
   15, r25 10 on three nets that detour in the spine's east side band, r26 4 after buffers at their
-  drivers, r28 none after the slew round.
+  drivers, r28 none after the slew round, r32 none after the fix round.
 - `levels`: the lane's sign-off records the spine's RTL too, so it must run again after any spine
-  change. The lane's sign-off of r30 holds the RTL of `26c3876`; the top's `levels` reads it when the
-  top's sign-off runs. r23's full sign-off failed it because r23's build folder held no lane run; with
-  the lane's run copied there, it passes.
-- Run time: `make signoff` from a clean checkout reached the top's final stage in 3 h 3 min (r27), with
-  the route and the ECO at 12 threads. On the machine of r30 the same stages take 1.8 to 2.4 times as
-  long, about eight hours for a full run. It has not ended as one target, so release 1.0 has not been
-  made.
+  change. The lane's sign-off of r32 holds the RTL of `26c3876`; the top's `levels` reads it when the
+  top's sign-off runs.
 - Top mutants: 26 of 30, and 19 of 20 in control. The five survivors change nothing that the
   specification defines at the ports:
   - A line-buffer SRAM wrapper also captures after a write, but its queue and BIST take the data two
