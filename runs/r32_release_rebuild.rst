@@ -153,7 +153,16 @@ Its details: slew at most 306.4 ps at SS (``_70713_/A``) and 296 ps at TT (the s
 net), static IR drop 1.51% on VDD and 1.40% on VSS (estimates on the typical-only SRAM views), port
 registers within 29.5 ps of the clock mean at SS in ``func``, clock slew at most 49.1 ps at TT. The
 recorded figures were r28's; r32's layout differs from it in cell area (-2.3%), wire length (-7.8%)
-and the endpoints that exceptions cover. A run with ``--record`` (without the release bars, which the command refuses together with it) is writing r32's figures to ``runs/signoff.csv``; it had not ended when this was written.
+and the endpoints that exceptions cover. The same sign-off without the release bars and with ``--record``
+(the command refuses the two together; ``-j 8``, run beside the hand-off):
+
+.. code-block:: none
+
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS urtica_fac: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its figures equal the release run's and are now the recorded ones. A release run that compares with
+them has not been made.
 
 Own checks
 ----------
@@ -187,5 +196,7 @@ them the spine's, 10,956 elements). Of its netlist simulations:
 .. code-block:: none
 
    netlist sims: scan shift PASS in 548 s
-
-The TAP and BIST simulations had not ended when this record was written.
+   netlist sims: bench built on the netlists in 2104 s
+   netlist sims: tap PASS in 91 s
+   netlist sims: bist PASS in 156 s
+   PASS netlist sims: 3 simulations

@@ -23,17 +23,17 @@ urtica_fac,bench_incompressible_words_per_cycle,15.515
 urtica_fac,bench_latency_cycles,23
 urtica_fac,bench_steady_end_ns,3927.9
 urtica_fac,bench_steady_start_ns,1815.9
-urtica_fac,cell_area_um2,9090.83
+urtica_fac,cell_area_um2,8885.49
 urtica_fac,core_area_um2,89619.7
 urtica_fac,die_area_um2,92927.4
-urtica_fac,excepted_endpoints,1223
+urtica_fac,excepted_endpoints,1159
 urtica_fac,exceptions,18
-urtica_fac,hold_slack_ns,0.003904
+urtica_fac,hold_slack_ns,0.009423
 urtica_fac,max_delays_ns,1
 urtica_fac,multicycles,3
 urtica_fac,period_ns,1
-urtica_fac,power_mw,228.196
-urtica_fac,setup_slack_ns,0.003649
-urtica_fac,synth_cells,50521
-urtica_fac,timed_endpoints,97720
-urtica_fac,wire_length_um,886912
+urtica_fac,power_mw,226.859
+urtica_fac,setup_slack_ns,0.012934
+urtica_fac,synth_cells,50508
+urtica_fac,timed_endpoints,99064
+urtica_fac,wire_length_um,818006

@@ -39,9 +39,9 @@ mend of that round); each restart kept only stages whose inputs' content had not
   LVS, static IR drop (1.51%, an estimate on the typical-only SRAM views), levels and mutants, and fails
   `record` alone: `runs/signoff.csv` held r28's figures, and r32's cell area (8,885.5 um2 against
   9,090.8), wire length (818,010 um against 886,910) and excepted endpoints (1,159 against 1,223) lie
-  outside its tolerance. A run with `--record` (without the release bars, which the command refuses
-  together with it) is writing r32's figures to `runs/signoff.csv`; it had not ended when this was
-  written.
+  outside its tolerance. A run of the same sign-off without the release bars and with `--record` (the command refuses the two
+  together) gives `SIGNOFF PASS urtica_fac`, 28 checks, and wrote r32's figures to `runs/signoff.csv`;
+  the release run that compares with them has not been made.
 - Top own checks on r32's final database: the scan flush (43 chains), the capture simulation, flat
   timing (+12.9 ps setup at SS, +8.0 ps hold at FF) and the reset check pass, and each bad input fails.
   The target check fails on one item: a scan chain passes from one clock gate's branch to another's
@@ -49,8 +49,8 @@ mend of that round); each restart kept only stages whose inputs' content had not
   cloned the clock gate `u_out_slice.g_word[0].u_skid_gate` after the chains were stitched. Shift hold
   across that crossing is timed by sign-off and met; the check's rule is not.
 - Hand-off: built from r32's final databases (GDS, netlists, SPEF, LEF, Liberty and constraints by
-  corner and mode, chain definitions). Of its netlist simulations the scan shift passes (127 chains);
-  the TAP and BIST simulations had not ended when this was written.
+  corner and mode, chain definitions). Its netlist simulations pass: scan shift (127 chains), TAP and
+  BIST.
 - Release 1.0 has not been made.
 
 This machine ran r32 in about 4 h 15 min up to the end of the ECO (lane route 29 min at 12 threads, top
