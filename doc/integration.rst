@@ -471,10 +471,10 @@ slew (at most 306.4 ps at SS) and load, routing, LVS, DRC, clocks (port register
 mean at SS, clock slew at most 49.1 ps at TT), static IR drop (1.51% against 1.8%, an estimate on the
 typical-only SRAM views), gatesim, equivalence, crossings, parasitics, corners, macros, sdc,
 constrained, exceptions, levels and mutants. ``record`` compares a run's figures with the recorded ones,
-which were r28's; the same sign-off with ``--record`` passes and now holds r32's. Flat timing of r32 gives +12.9 ps setup at SS and +8.0 ps hold at FF. The lane of r32
-is signed off with the release bars, with r14's database and figures. The pins, clock arrivals and drop
-given here come from r28, whose RTL is that before ``26c3876``; the pin plan and the floorplan did not
-change with it.
+which were r28's; the same sign-off with ``--record`` passes and now holds r32's. Flat timing of r32
+gives +12.9 ps setup at SS and +8.0 ps hold at FF. The lane of r32 is signed off with the release bars,
+with r14's database and figures. The pins, clock arrivals and drop given here come from r28, whose RTL
+is that before ``26c3876``; the pin plan and the floorplan did not change with it.
 
 One scan chain of the top (chain 84, at ``u_out_slice.skid_q[512]_reg``) passes from one clock gate's
 branch to a clone of that gate without a lockup latch: the place stage's repair cloned the gate after
