@@ -184,18 +184,4 @@ close $handle
 puts [exec cat $out/reports/place_slack.txt]
 
 read_constraints func
-
-# The tree builder clones a clock gate whose sinks lie a long wire apart and moves the far ones to the
-# clone (r32: u_out_slice.g_word[0].u_skid_gate, two flops on a clone of their own). The chains are
-# stitched by clock net before that, so a link between the two would cross clock branches with no
-# lockup latch. The tree builder clones no fixed gate, so the clock gates leave this stage firm, and
-# the tree stage's balancing script lets them go once the tree is built.
-set firm_gates 0
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus FIRM
-    incr firm_gates
-  }
-}
-puts "place: $firm_gates clock gates held firm for the tree builder"
 write_db $out/3_place.odb
