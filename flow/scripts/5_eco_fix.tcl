@@ -7,6 +7,13 @@
 # - Hold buffers placed on estimates missed by 10.7 ps once routed: the full round read +10.0 ps of
 #   hold at SS, and its extraction -0.7 ps on seven staging SRAM outputs. Here hold is repaired again,
 #   in every hold mode, with the extracted values.
+# - The tree builder clones a clock gate whose sinks lie a long wire apart and hangs the far ones on
+#   the clone (r32: u_out_slice.g_word[0].u_skid_gate, two flops on the clone). The chains were
+#   stitched by clock net before the tree was built, so a chain that passes from the gate's flops to
+#   the clone's crosses clock branches without a lockup latch. Here each clone's tree is hung on its
+#   gate's output and the clone is removed, so every gate drives all the flops that it was stitched
+#   with. Holding the gates fixed through the tree builder, which then clones none, made the tree
+#   213 ps deeper at SS on the same placement.
 # What changes is legalized and rerouted as in 5_eco.tcl. With nothing to change the database passes
 # on as it is.
 source flow/scripts/load.tcl
@@ -83,6 +90,46 @@ proc cell_changed {inst} {
   set name [$inst getName]
   return [expr {![dict exists $before $name] || [dict get $before $name] ne [cell_footprint $inst]}]
 }
+
+# clock gates cloned by the tree builder: the clone's loads join the gate's on a net of a new name,
+# which the extraction does not hold, so that its new wire is estimated until it is routed
+set merged 0
+foreach clone [$block getInsts] {
+  if {![regexp {^clone_[0-9]+_(.+)$} [$clone getName] -> name]
+      || ![string match ICG* [[$clone getMaster] getName]]} continue
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "eco fix: clock gate clone [$clone getName] without its gate $name"
+  }
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set clone_net [[$clone findITerm GCLK] getNet]
+  set loads {}
+  set moved 0
+  foreach old [list $gate_net $clone_net] {
+    foreach iterm [$old getITerms] {
+      if {[$iterm getInst] ne $clone} {
+        lappend loads $iterm
+        incr moved [expr {$old eq $clone_net}]
+      }
+    }
+  }
+  set whole [odb::dbNet_create $block "[$gate_net getName]_whole"]
+  $whole setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $whole
+  }
+  puts "eco fix: clock gate clone [$clone getName] removed; the gate drives its own\
+    loads and the clone's $moved on [$whole getName]"
+  odb::dbInst_destroy $clone
+  odb::dbNet_destroy $gate_net
+  odb::dbNet_destroy $clone_net
+  incr merged
+}
+if {$merged} {
+  annotate
+}
+report_line "$merged clock gate clones merged into their gates"
 
 # slew and load: the buffers that drive a pin over its limit at SS, sized up in place
 sta::redirect_string_begin
