@@ -141,8 +141,15 @@ $(TOP)/stamps/eco_fix: $(TOP)/5_eco.odb $(TOP)/5_eco.spef flow/scripts/5_eco_fix
     flow/scripts/top_route_setup.tcl flow/sdc/urtica_fac.sdc $(PHYS_SCRIPTS) $(TOP_CONFIG) FORCE
 	$(call stamp_with,threads $(TOP_ROUTE_THREADS))
 
+# It runs in two parts: clock gates that the tree builder cloned first, then sizing and hold on the
+# first part's extraction.
 $(TOP)/5_eco_fix.odb $(TOP)/5_eco_fix.spef &: $(TOP)/stamps/eco_fix
-	$(TOP_PHYS_ENV) THREADS=$(TOP_ROUTE_THREADS) OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) /usr/bin/time -f "eco fix round %e s %M kB" \
+	$(TOP_PHYS_ENV) THREADS=$(TOP_ROUTE_THREADS) OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) \
+	  ECO_FIX_SOURCE=5_eco ECO_FIX_TARGET=5_eco_gates ECO_FIX_STEPS=gates /usr/bin/time -f "eco fix round, gates %e s %M kB" \
+	  openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/scripts/5_eco_fix.tcl -log $(TOP)/logs/5_eco_gates.log > /dev/null \
+	  || (tail -n 20 $(TOP)/logs/5_eco_gates.log; false)
+	$(TOP_PHYS_ENV) THREADS=$(TOP_ROUTE_THREADS) OMP_NUM_THREADS=$(TOP_ROUTE_THREADS) \
+	  ECO_FIX_SOURCE=5_eco_gates ECO_FIX_TARGET=5_eco_fix ECO_FIX_STEPS="sizing hold" /usr/bin/time -f "eco fix round, sizing and hold %e s %M kB" \
 	  openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/scripts/5_eco_fix.tcl -log $(TOP)/logs/5_eco_fix.log > /dev/null \
 	  || (tail -n 20 $(TOP)/logs/5_eco_fix.log; false)
 

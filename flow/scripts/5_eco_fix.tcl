@@ -8,19 +8,28 @@
 #   hold at SS, and its extraction -0.7 ps on seven staging SRAM outputs. Here hold is repaired again,
 #   in every hold mode, with the extracted values.
 # - The tree builder clones a clock gate whose sinks lie a long wire apart and hangs the far ones on
-#   the clone (r32: u_out_slice.g_word[0].u_skid_gate, two flops on the clone). The chains were
+#   the clone (r32: u_out_slice.g_word[0].u_skid_gate, two sinks on the clone). The chains were
 #   stitched by clock net before the tree was built, so a chain that passes from the gate's flops to
-#   the clone's crosses clock branches without a lockup latch. Here each clone's tree is hung on its
-#   gate's output and the clone is removed, so every gate drives all the flops that it was stitched
-#   with. Holding the gates fixed through the tree builder, which then clones none, made the tree
-#   213 ps deeper at SS on the same placement.
-# What changes is legalized and rerouted as in 5_eco.tcl. With nothing to change the database passes
-# on as it is.
+#   the clone's crosses clock branches without a lockup latch. Here each clone is replaced by a clock
+#   buffer beside its gate, which drives the clone's tree, so every gate drives all the flops that it
+#   was stitched with. Holding the gates fixed through the tree builder, which then clones none, made
+#   the tree 213 ps deeper at SS on the same placement. Hanging the clone's tree on the gate's output
+#   without a buffer loaded the gate with the wire to it (33 fF, 530 ps of slew at SS in r33).
+# The round runs in two parts (flow/top.mk), each one session of this script with its own steps: the
+# gates first, then sizing and hold on the first part's extraction, since the new clock wire's
+# placement estimate was far below its extracted value. What changes is legalized and rerouted as in
+# 5_eco.tcl. With nothing to change the database passes on as it is.
 source flow/scripts/load.tcl
 read_physical
 read_timing
-set eco_source 5_eco
-set eco_target 5_eco_fix
+set eco_source [expr {[info exists ::env(ECO_FIX_SOURCE)] ? $::env(ECO_FIX_SOURCE) : "5_eco"}]
+set eco_target [expr {[info exists ::env(ECO_FIX_TARGET)] ? $::env(ECO_FIX_TARGET) : "5_eco_fix"}]
+set eco_steps [expr {[info exists ::env(ECO_FIX_STEPS)] ? $::env(ECO_FIX_STEPS) : "gates sizing hold"}]
+foreach step $eco_steps {
+  if {$step ni {gates sizing hold}} {
+    error "eco fix: unknown step $step"
+  }
+}
 read_db $out/$eco_source.odb
 set_parasitics
 apply_dont_use
@@ -28,6 +37,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 set eco_fix_buffer BUFx16f_ASAP7_75t_L
 set eco_fix_hold_margin 10
+set eco_gate_buffer BUFx12_ASAP7_75t_L
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
@@ -58,7 +68,7 @@ annotate
 read_constraints func
 annotate
 set handle [open $out/reports/eco_slack.txt a]
-puts $handle "fix round on $eco_source"
+puts $handle "fix round on $eco_source: $eco_steps"
 close $handle
 report_line "routed, before"
 
@@ -91,10 +101,11 @@ proc cell_changed {inst} {
   return [expr {![dict exists $before $name] || [dict get $before $name] ne [cell_footprint $inst]}]
 }
 
-# clock gates cloned by the tree builder: the clone's loads join the gate's on a net of a new name,
-# which the extraction does not hold, so that its new wire is estimated until it is routed
+# clock gates cloned by the tree builder: a clock buffer beside the gate drives the clone's loads; the
+# gate's net and the buffer's take new names, which the extraction does not hold, so that their wires
+# are estimated until they are routed
 set merged 0
-foreach clone [$block getInsts] {
+foreach clone [expr {"gates" in $eco_steps ? [$block getInsts] : {}}] {
   if {![regexp {^clone_[0-9]+_(.+)$} [$clone getName] -> name]
       || ![string match ICG* [[$clone getMaster] getName]]} continue
   set gate [$block findInst $name]
@@ -103,24 +114,37 @@ foreach clone [$block getInsts] {
   }
   set gate_net [[$gate findITerm GCLK] getNet]
   set clone_net [[$clone findITerm GCLK] getNet]
-  set loads {}
-  set moved 0
-  foreach old [list $gate_net $clone_net] {
-    foreach iterm [$old getITerms] {
-      if {[$iterm getInst] ne $clone} {
-        lappend loads $iterm
-        incr moved [expr {$old eq $clone_net}]
-      }
+  set gate_loads {}
+  foreach iterm [$gate_net getITerms] {
+    lappend gate_loads $iterm
+  }
+  set clone_loads {}
+  foreach iterm [$clone_net getITerms] {
+    if {[$iterm getInst] ne $clone} {
+      lappend clone_loads $iterm
     }
   }
   set whole [odb::dbNet_create $block "[$gate_net getName]_whole"]
-  $whole setSigType CLOCK
-  foreach iterm $loads {
+  set far [odb::dbNet_create $block "[$gate_net getName]_far"]
+  foreach net [list $whole $far] {
+    $net setSigType CLOCK
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_gate_buffer] \
+    "[$gate getName]_far_buffer"]
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $gate_loads {
     $iterm disconnect
     $iterm connect $whole
   }
-  puts "eco fix: clock gate clone [$clone getName] removed; the gate drives its own\
-    loads and the clone's $moved on [$whole getName]"
+  [$buffer findITerm A] connect $whole
+  [$buffer findITerm Y] connect $far
+  foreach iterm $clone_loads {
+    $iterm disconnect
+    $iterm connect $far
+  }
+  puts "eco fix: clock gate clone [$clone getName] removed; [$buffer getName] beside the gate\
+    drives its [llength $clone_loads] loads on [$far getName]"
   odb::dbInst_destroy $clone
   odb::dbNet_destroy $gate_net
   odb::dbNet_destroy $clone_net
@@ -129,69 +153,75 @@ foreach clone [$block getInsts] {
 if {$merged} {
   annotate
 }
-report_line "$merged clock gate clones merged into their gates"
-
-# slew and load: the buffers that drive a pin over its limit at SS, sized up in place
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators -corner slow
-set text [sta::redirect_string_end]
-set slew_pins {}
-foreach line [split $text \n] {
-  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-    lappend slew_pins $name
-  }
+if {"gates" in $eco_steps} {
+  report_line "$merged clock gate clones merged into their gates"
 }
-set slew_pins [lsort -unique $slew_pins]
-set sized [dict create]
-set left 0
-foreach name $slew_pins {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {$pin eq ""} {
-    set pin [get_pins -quiet $name]
-  }
-  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-  set driver ""
-  if {$net ne ""} {
-    foreach candidate [get_pins -quiet -of_objects $net] {
-      if {[get_property $candidate direction] eq "output"} {
-        set driver $candidate
-      }
+
+if {"sizing" in $eco_steps} {
+  # slew and load: the buffers that drive a pin over its limit at SS, sized up in place
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -corner slow
+  set text [sta::redirect_string_end]
+  set slew_pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      lappend slew_pins $name
     }
   }
-  if {$driver eq ""} {
-    puts "eco fix: slew at $name, no driving cell found, left"
-    incr left
-    continue
+  set slew_pins [lsort -unique $slew_pins]
+  set sized [dict create]
+  set left 0
+  foreach name $slew_pins {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet $name]
+    }
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    set driver ""
+    if {$net ne ""} {
+      foreach candidate [get_pins -quiet -of_objects $net] {
+        if {[get_property $candidate direction] eq "output"} {
+          set driver $candidate
+        }
+      }
+    }
+    if {$driver eq ""} {
+      puts "eco fix: slew at $name, no driving cell found, left"
+      incr left
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set cell_name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {[dict exists $sized $cell_name]} continue
+    if {![regexp {^BUFx} $master] || $master eq $eco_fix_buffer} {
+      puts "eco fix: slew at $name, driven by $cell_name ($master), left"
+      incr left
+      continue
+    }
+    replace_cell $cell $eco_fix_buffer
+    dict set sized $cell_name $master
+    puts "eco fix: slew at $name, driver $cell_name from $master to $eco_fix_buffer"
   }
-  set cell [get_cells -of_objects $driver]
-  set cell_name [get_full_name $cell]
-  set master [get_property $cell ref_name]
-  if {[dict exists $sized $cell_name]} continue
-  if {![regexp {^BUFx} $master] || $master eq $eco_fix_buffer} {
-    puts "eco fix: slew at $name, driven by $cell_name ($master), left"
-    incr left
-    continue
-  }
-  replace_cell $cell $eco_fix_buffer
-  dict set sized $cell_name $master
-  puts "eco fix: slew at $name, driver $cell_name from $master to $eco_fix_buffer"
+  # The sizing leaves the resizer's parasitics in a state that it refuses (EST-0104), so they are read
+  # again; the sized cells' nets keep their names and pins, and so their extracted values.
+  annotate
+  report_line "[dict size $sized] buffers sized up for [llength $slew_pins] pins over their slew or load limit, $left left"
 }
-# The sizing leaves the resizer's parasitics in a state that it refuses (EST-0104), so they are read
-# again; the sized cells' nets keep their names and pins, and so their extracted values.
-annotate
-report_line "[dict size $sized] buffers sized up for [llength $slew_pins] pins over their slew or load limit, $left left"
 
-# hold, in every hold mode, on the extracted values
-set eco_hold_modes [lsort -unique [concat func [expr {[info exists hold_modes] ? $hold_modes : {}}]]]
-foreach mode $eco_hold_modes {
-  read_constraints $mode
-  foreach port [get_ports -quiet {rst_n cfg_rst_n}] {
-    catch {unset_path_exceptions -hold -from $port}
+if {"hold" in $eco_steps} {
+  # hold, in every hold mode, on the extracted values
+  set eco_hold_modes [lsort -unique [concat func [expr {[info exists hold_modes] ? $hold_modes : {}}]]]
+  foreach mode $eco_hold_modes {
+    read_constraints $mode
+    foreach port [get_ports -quiet {rst_n cfg_rst_n}] {
+      catch {unset_path_exceptions -hold -from $port}
+    }
+    repair_timing -hold -hold_margin $eco_fix_hold_margin
   }
-  repair_timing -hold -hold_margin $eco_fix_hold_margin
+  read_constraints func
+  report_line "hold repaired over [join $eco_hold_modes /], placement estimate for new nets"
 }
-read_constraints func
-report_line "hold repaired over [join $eco_hold_modes /], placement estimate for new nets"
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -277,10 +307,10 @@ if {[dict size $nets]} {
 
   set route_args [expr {[info exists eco_detailed_route_args] ? $eco_detailed_route_args : {}}]
   pin_access
-  detailed_route -output_drc $out/reports/eco_fix_drc.rpt -verbose 1 {*}$route_args
+  detailed_route -output_drc $out/reports/${eco_target}_drc.rpt -verbose 1 {*}$route_args
   set violations [drt::detailed_route_num_drvs]
   if {$violations > 0} {
-    error "eco fix: $violations router violations left, see $out/reports/eco_fix_drc.rpt"
+    error "eco fix: $violations router violations left, see $out/reports/${eco_target}_drc.rpt"
   }
 }
 global_connect
