@@ -97,7 +97,8 @@ First review
        every change has a ``DLLx1``.
      - chain script on the final netlist, shift hold at FF
      - lane passed (r09), top chain flush on the final netlist passed and shift hold at FF passed (r15,
-       r20, r25)
+       r20, r25); top target check ``scan:lockups`` failed in r32 on a clock gate that the tree builder
+       cloned and passed in r33 with the clone merged back by the ECO
    * - R12
      - TDO launched on the falling edge against a 20 ns output delay before the next rising edge has no
        time.

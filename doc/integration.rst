@@ -465,29 +465,29 @@ The SRAM macros have typical views only. In place of slow and fast views, the co
 them twice the cell derate (10%). Timing figures that rest on a path through a macro are therefore
 estimates at both levels. Power and drop rest on the fixed power per macro and are estimates too.
 
-The top's layout with the current RTL is r32, a clean rebuild whose ECO ends in a fix round. Its release
-sign-off passes every check but ``record``: setup +12.9 ps at SS and hold +9.4 ps in all four modes,
-slew (at most 306.4 ps at SS) and load, routing, LVS, DRC, clocks (port registers within 29.5 ps of the
-mean at SS, clock slew at most 49.1 ps at TT), static IR drop (1.51% against 1.8%, an estimate on the
+The top's layout with the current RTL is r33: r32's clean rebuild, whose ECO's fix round was run again
+with the clock gate that the tree builder had cloned merged back into its gate. Its release sign-off
+passes every check, ``record`` among them: setup +12.9 ps at SS and hold +9.8 ps in all four modes, slew
+(at most 306.4 ps at SS) and load, routing, LVS, DRC, clocks (port registers within 29.5 ps of the mean
+at SS, clock slew at most 49.1 ps at TT), static IR drop (1.51% against 1.8%, an estimate on the
 typical-only SRAM views), gatesim, equivalence, crossings, parasitics, corners, macros, sdc,
-constrained, exceptions, levels and mutants. ``record`` compares a run's figures with the recorded ones,
-which were r28's; the same sign-off with ``--record`` passes and now holds r32's. Flat timing of r32
-gives +12.9 ps setup at SS and +8.0 ps hold at FF. The lane of r32 is signed off with the release bars,
-with r14's database and figures. The pins, clock arrivals and drop given here come from r28, whose RTL
-is that before ``26c3876``; the pin plan and the floorplan did not change with it.
+constrained, exceptions, levels and mutants. Flat timing of r33 gives +12.9 ps setup at SS and +8.0 ps
+hold at FF. The lane of r33 is signed off with the release bars, with r14's database and figures. The
+pins, clock arrivals and drop given here come from r28, whose RTL is that before ``26c3876``; the pin
+plan and the floorplan did not change with it.
 
-One scan chain of the top (chain 84, at ``u_out_slice.skid_q[512]_reg``) passes from one clock gate's
-branch to a clone of that gate without a lockup latch: the place stage's repair cloned the gate after
-the chains were stitched. Sign-off times shift hold across it and finds it met in r32, but a tester
-that skews the two branches apart beyond that margin would shift a wrong bit there.
+Every scan chain of the top passes from one clock branch to another only through a lockup latch (the
+top's target check on r33's final database). The clock gate ``u_out_slice.g_word[0].u_skid_gate`` drives
+two of its sinks through a clock buffer beside it (``u_out_slice.g_word[0].u_skid_gate.u_icg_far_buffer``),
+which the ECO put where the tree builder had cloned the gate.
 
 The top's constraints set the cells' slew limit of 320 ps on every pin of the design, so that it also
 holds at the lanes' pins, which the lane's timing view gives no limit, and at the ports.
 
 The hand-off of each level holds its GDS, final netlist, parasitics, LEF abstract, Liberty at three
 corners, constraints by mode and corner, chain definitions and the test protocol (see *Urtica-FAC hand-off
-package*). The package has been built from the final databases of r15 (r18), of r20, of r28 and of
-r32.
+package*). The package has been built from the final databases of r15 (r18), of r20, of r28, of r32 and
+of r33.
 
 The power at 1.25 times the incompressible stream is the sum of the sign-off figures of the two levels.
 No run has measured the power of the engine in one piece (see `Power`_).

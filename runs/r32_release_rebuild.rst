@@ -200,3 +200,6 @@ them the spine's, 10,956 elements). Of its netlist simulations:
    netlist sims: tap PASS in 91 s
    netlist sims: bist PASS in 156 s
    PASS netlist sims: 3 simulations
+
+Note from r33: the clone was made by the tree builder (``clock_tree_synthesis``), not by the place
+stage's repair as said above; ``3_place.odb`` holds no clone (see :doc:`r33_gate_clones`).

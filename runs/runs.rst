@@ -691,3 +691,25 @@ from the clock tree and global routing on, so those columns are empty until then
      - 50,508 (synthesis)
      - 8,886
      - :doc:`r32_release_rebuild`
+   * - r33
+     - lane
+     - sign-off again in r32's folder (SIGNOFF PASS, release bars)
+     - +65.1
+     - 0
+     - +8.1 (FF)
+     -
+     - 0
+     - 21,418 (synthesis)
+     - 3,927
+     - :doc:`r33_gate_clones`
+   * - r33
+     - top
+     - ECO fix round in two parts on r32's database (clock gate clone merged), final, sign-off (SIGNOFF PASS, release bars)
+     - +12.9
+     - 0
+     - +9.8 (sign-off)
+     - 27 markers (ECO guides)
+     - 0
+     - 50,508 (synthesis)
+     - 8,885
+     - :doc:`r33_gate_clones`

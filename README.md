@@ -7,7 +7,7 @@ AXI4-Stream output. The top `urtica_fac` holds four copies of the hardened lane 
 a central spine with the distributor, the output compactor, a 512-beat staging FIFO, a length table, the
 register port, memory BIST and an IEEE 1149.1 TAP. There are 21 SRAM macros.
 
-![final top with its four lanes (r32)](runs/pictures/top_r32_final.png)
+![final top with its four lanes (r33)](runs/pictures/top_r33_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst)
@@ -16,7 +16,7 @@ and the scan test protocol in [doc/test_protocol.rst](doc/test_protocol.rst). Ru
 
 ## State
 
-Figures name the runs that made them (runs/). r32's come from the RTL and flow of `98eeef5`; the commits
+Figures name the runs that made them (runs/). r33's come from the RTL and flow of `39f6db0`; the commits
 after it up to this page's change documents and run records only.
 
 Since `26c3876` the spine holds `cfg_rdata` at 0 from the cycle in which the register port reset cuts
@@ -28,35 +28,34 @@ RTL is unchanged.
 r32 is `make signoff SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder, restarted
 three times in the same folder as the flow changed under it (lane route threads, the ECO's fix round, a
 mend of that round); each restart kept only stages whose inputs' content had not changed
-([runs/r32_release_rebuild.rst](runs/r32_release_rebuild.rst)).
+([runs/r32_release_rebuild.rst](runs/r32_release_rebuild.rst)). r33 continues it in the same folder
+with the ECO's fix round in two parts, the first of which merges the clock gates that the tree builder
+cloned ([runs/r33_gate_clones.rst](runs/r33_gate_clones.rst)); every stage before the fix round is
+r32's.
 
-- Lane: signed off. `SIGNOFF PASS fac_lane` with the release bars (28 checks; `lock`, not applicable in
-  a clone outside this checkout, passes on the same files here), with r14's figures and database: setup
-  +65.1 ps at SS and hold +8.1 ps at FF in all four modes, 34.6 mW. Its target checks and scan flush on
-  the final netlist pass, and their bad inputs fail.
-- Top: not signed off. r32's release sign-off of the top passes 28 checks, among them slack (+12.9 ps
-  setup at SS, +9.4 ps hold, all four modes), electrical (slew at most 306.4 ps at SS), routing, DRC,
-  LVS, static IR drop (1.51%, an estimate on the typical-only SRAM views), levels and mutants, and fails
-  `record` alone: `runs/signoff.csv` held r28's figures, and r32's cell area (8,885.5 um2 against
-  9,090.8), wire length (818,010 um against 886,910) and excepted endpoints (1,159 against 1,223) lie
-  outside its tolerance. A run of the same sign-off without the release bars and with `--record` (the command refuses the two
-  together) gives `SIGNOFF PASS urtica_fac`, 28 checks, and wrote r32's figures to `runs/signoff.csv`;
-  the release run that compares with them has not been made.
-- Top own checks on r32's final database: the scan flush (43 chains), the capture simulation, flat
-  timing (+12.9 ps setup at SS, +8.0 ps hold at FF) and the reset check pass, and each bad input fails.
-  The target check fails on one item: a scan chain passes from one clock gate's branch to another's
-  without a lockup latch (chain 84 at `u_out_slice.skid_q[512]_reg`), because the place stage's repair
-  cloned the clock gate `u_out_slice.g_word[0].u_skid_gate` after the chains were stitched. Shift hold
-  across that crossing is timed by sign-off and met; the check's rule is not.
-- Hand-off: built from r32's final databases (GDS, netlists, SPEF, LEF, Liberty and constraints by
-  corner and mode, chain definitions). Its netlist simulations pass: scan shift (127 chains), TAP and
-  BIST.
+- Lane: signed off. `SIGNOFF PASS fac_lane` with the release bars in r33 (28 checks; `lock`, not
+  applicable in a clone outside this checkout, passes on the same files here), with r14's figures and
+  database: setup +65.1 ps at SS and hold +8.1 ps at FF in all four modes, 34.6 mW. Its target checks and
+  scan flush on the final netlist pass, and their bad inputs fail.
+- Top: signed off. `SIGNOFF PASS urtica_fac` with the release bars in r33 (29 checks, `record` among
+  them against r32's recorded figures; `lock` passes here as for the lane): setup +12.9 ps at SS and hold
+  +9.8 ps in all four modes, slew at most 306.4 ps at SS, no routing, DRC or LVS violation, static IR
+  drop 1.51% (an estimate on the typical-only SRAM views), port registers within 29.5 ps of the clock
+  mean at SS, clock slew at most 49.1 ps at TT, 226.9 mW, levels and mutants.
+- Top own checks on r33's final database: the target check (SLVT share, hold buffers, clock arrivals,
+  chain balance, lockups, pins, channels, layers), the scan flush (43 chains), the capture simulation,
+  flat timing (+12.9 ps setup at SS, +8.0 ps hold at FF) and the reset check pass, and each bad input
+  fails.
+- Hand-off: built from r33's final databases (GDS, netlists, SPEF, LEF, Liberty and constraints by
+  corner and mode, chain definitions). Of its netlist simulations, scan shift (127 chains) passes; TAP
+  and BIST were running at this commit.
 - Release 1.0 has not been made.
 
 This machine ran r32 in about 4 h 15 min up to the end of the ECO (lane route 29 min at 12 threads, top
-placement 17 min, clock tree 14 min, route 45 min, the ECO's three rounds 1 h 57 min). Every stage
-reruns only when its inputs' content changes, so a build folder that is kept resumes at the first stage
-not yet made.
+placement 17 min, clock tree 14 min, route 45 min, the ECO's first two rounds 1 h 18 min); r33's fix
+round took 1 h 4 min in its two parts. Every stage reruns only when its inputs' content changes, so a
+build folder that is kept resumes at the first stage not yet made. No single run has yet taken the
+current flow from an empty build folder to sign-off: r33 is r32's folder with the fix round run again.
 
 **RTL freeze.** The RTL was frozen at commit `45f34fa`. Eight changes to the spine followed, seven for a
 miss in the reports and one for failing tests: the output slice's skid select is registered, the staging
@@ -75,27 +74,27 @@ area. A later RTL change needs a reason from a report, a review finding or a fai
 | incompressible throughput | at least 15.5 words a cycle | 15.515 | bench run `workload` (RTL) |
 | compressible throughput | 16.0 words a cycle | 16.000 | bench run `compressible` (RTL) |
 | latency, group's last input word to last output word | at most 34 cycles | 31 | bench runs `compressible`, `chunks` (RTL) |
-| lane setup and hold, four modes, SS and FF | 0 ps or more | +65.1 ps setup (SS), +8.1 ps hold (FF) | sign-off, r14, r30 and r32 |
-| lane static IR drop | at most 0.6% (the lane's share of 3%) | 0.52% | sign-off, r14 (estimate, typical-only SRAM views); passed in r30 and r32 |
-| lane DRC, LVS, routing | no violation | none | sign-off, r14, r30 and r32 |
+| lane setup and hold, four modes, SS and FF | 0 ps or more | +65.1 ps setup (SS), +8.1 ps hold (FF) | sign-off, r14, r30, r32 and r33 |
+| lane static IR drop | at most 0.6% (the lane's share of 3%) | 0.52% | sign-off, r14 (estimate, typical-only SRAM views); passed in r30, r32 and r33 |
+| lane DRC, LVS, routing | no violation | none | sign-off, r14, r30, r32 and r33 |
 | lane cells | planned 23,000 | 21,418 synthesis, 24,995 placed | sign-off, r14; synthesis 21,418 in r32 |
 | lane outline and utilization | 1.5:1 at 46% | 97.0 x 145.5 um, 46.06% at the floorplan | r09 |
-| top setup, four modes, SS and FF | 0 ps or more | +12.9 ps at SS | sign-off, r32 (final, after the ECO) |
-| top hold, four modes, SS and FF | 0 ps or more | met in all four modes, +9.4 ps | sign-off, r32 |
-| top routing | no violation | none; each ECO round's detailed router ended with none | sign-off, r32 |
-| top static IR drop | at most 1.8% | 1.51% (10.5 mV) | sign-off, r32 (estimate, typical-only SRAM views) |
-| top slew | at most 320 ps | none over, worst 306.4 ps at SS | sign-off, r32 |
-| top clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | 29.5 ps at SS in `func`, 49.1 ps | sign-off, r32 |
-| top flat timing, lanes' netlists and parasitics | 0 ps or more | +12.9 ps setup at SS, +8.0 ps hold at FF | `make flat-timing`, r32 |
-| top cells at synthesis (lanes as blocks) | planned about 49,000 (first synthesis), bar 98,000 | 50,508; 50,517 in the flow's count | sign-off and flow synthesis, r32 |
-| top die and channels | about 620 x 150 um, channels at most 12 um | 620.1 x 149.9 um, widest channel 11.678 um | own target check, r32 |
-| outline at RTL freeze (goal) | lane at most 14,200 um2, top at most 93,000 um2 | 14,122 um2, 92,927 um2 | sign-off goals, r32 |
-| SLVT share | at most 28% of instances | lane 0.69%, top 1.18% | own target check, r32 |
-| hold buffers | under 10% of cell area | lane 3.91%, top 6.98% | own target check, r32 |
-| scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 250 to 251 (0.40%), all shifted on the final netlists | own target check and scan flush, r32 (spine 10,771 flops, 185 lockup latches) |
+| top setup, four modes, SS and FF | 0 ps or more | +12.9 ps at SS | sign-off, r33 (final, after the ECO) |
+| top hold, four modes, SS and FF | 0 ps or more | met in all four modes, +9.8 ps | sign-off, r33 |
+| top routing | no violation | none; each ECO round's detailed router ended with none | sign-off, r33 |
+| top static IR drop | at most 1.8% | 1.51% (10.5 mV) | sign-off, r33 (estimate, typical-only SRAM views) |
+| top slew | at most 320 ps | none over, worst 306.4 ps at SS | sign-off, r33 |
+| top clocks | port registers within 50 ps of the mean, clock slew at most 60 ps at TT | 29.5 ps at SS in `func`, 49.1 ps | sign-off, r33 |
+| top flat timing, lanes' netlists and parasitics | 0 ps or more | +12.9 ps setup at SS, +8.0 ps hold at FF | `make flat-timing`, r33 |
+| top cells at synthesis (lanes as blocks) | planned about 49,000 (first synthesis), bar 98,000 | 50,508; 50,517 in the flow's count | sign-off, r33; flow synthesis, r32 |
+| top die and channels | about 620 x 150 um, channels at most 12 um | 620.1 x 149.9 um, widest channel 11.678 um | own target check, r33 |
+| outline at RTL freeze (goal) | lane at most 14,200 um2, top at most 93,000 um2 | 14,122 um2, 92,927 um2 | sign-off goals, r33 |
+| SLVT share | at most 28% of instances | lane 0.69%, top 1.18% | own target check, r33 |
+| hold buffers | under 10% of cell area | lane 3.91%, top 6.98% | own target check, r33 |
+| scan chains | lengths within 2% | 21 lane chains of 247 to 248 flops (0.40%), 43 top chains of 250 to 251 (0.40%), all shifted on the final netlists | own target check and scan flush, r33 (spine 10,771 flops, 185 lockup latches) |
 | line and branch coverage | at least 90% | lane 100% and 100%, top 99.7% and 98.6% (RTL of `26c3876`) | `signoff --only coverage` (also in CI) |
 | mutants caught | 26 of 30, 14 of 20 in control | lane 28 and 17 (r12); top 26 and 19 (RTL of `26c3876`) | `signoff --only mutants` in CI |
-| top DRC, LVS | no violation | none | sign-off, r32 |
+| top DRC, LVS | no violation | none | sign-off, r33 |
 
 ## Build and test
 
@@ -130,9 +129,9 @@ defect: `lane-check` (floorplan), `lane-targets` and `top-targets` (SLVT share, 
 arrivals, chain balance, lockups, pin edges, channels, layers), `lane-scan-flush` and `top-scan-flush`
 (shift through every chain in Icarus; in CI on the placed lane, in `make signoff` on each level's final
 netlist), `top-capture` (one clock port pulsed in a capture, for each of the three clocks), `reset-check`
-and `flat-timing`. On r32's final lane the target checks and the scan flush pass. On r32's final top
-the scan flush, the capture simulation, the reset check and flat timing pass, and the target check fails
-on one item (`scan:lockups`, see Open items). Each twin fails on its bad input.
+and `flat-timing`. On r33's final lane the target checks and the scan flush pass. On r33's final top
+the target check, the scan flush, the capture simulation, the reset check and flat timing pass. Each
+twin fails on its bad input.
 
 The top's route stage and timing ECO run at 12 threads (`TOP_ROUTE_THREADS`), and so does the lane's
 route stage (`LANE_ROUTE_THREADS`, from r32); each count is kept in its stage's stamp, since the router's
@@ -157,14 +156,19 @@ runs at 4 threads.
 
 Release 1.0 has not been made. `signoff/pending` is empty.
 
-- Top scan lockups (r32): the top's target check fails on one chain crossing between clock gate
-  branches without a lockup latch, made when the place stage's repair cloned a clock gate after
-  stitching. The place stage must keep clock gates from being cloned, or stitch after the last repair;
-  either changes the top from placement on, and has not been run.
+- Clock gate clones: the tree builder clones a clock gate whose sinks lie far apart (r32: one gate,
+  two sinks), after the chains were stitched by clock net. The ECO's fix round undoes it on the routed
+  database, with a clock buffer beside the gate driving the clone's tree, and the top's target check
+  then finds every branch crossing behind a lockup latch. The tree stage itself still makes the clone;
+  holding the gates fixed through the tree builder stops it but made the tree 213 ps deeper (r33). A
+  merge in the tree stage, before the tree is balanced, reruns the top from the tree on, and has not
+  been tried.
 - `eco_slew.tcl` gives every net left over its slew or load limit a BUFx4f at its driver. On a scan
   enable net of 49 loads that buffer was weaker than the net's driver, and r32's first two ECO rounds
   raised the pins over the limit from 10 to 36. The fix round (`5_eco_fix.tcl`) sizes such buffers up;
   `eco_slew.tcl` itself is unchanged, since a change to it reruns the ECO's full round.
+- The fix round prints "drives its 1 loads" for the clone's single load; the wording is left, since a
+  change to the script reruns the round.
 - `5_eco_fix.tcl` repeats the reroute and extraction steps of `5_eco.tcl` (guides from `eco_guides.tcl`,
   detailed route, extraction) as a second copy, with smaller shared pieces of `5_route.tcl` (the
   legalization around locked cells), `eco_guides.tcl` (the routing setup) and `eco_slew.tcl` (reading
@@ -176,11 +180,8 @@ Release 1.0 has not been made. `signoff/pending` is empty.
   as at 4. r27, on another machine, did not repeat r24 (2 cells placed differently, hold 35 ps worse at
   FF after routing). The ECO's passes of `ffddcd8` over violations left by the router have not run
   on a routed database, since no ECO round since has left one.
-- Slew history: r23 had 73 pins over through the die-edge margins (closed in r24 by blocking them), r24
-  15, r25 10 on three nets that detour in the spine's east side band, r26 4 after buffers at their
-  drivers, r28 none after the slew round, r32 none after the fix round.
 - `levels`: the lane's sign-off records the spine's RTL too, so it must run again after any spine
-  change. The lane's sign-off of r32 holds the RTL of `26c3876`; the top's `levels` reads it when the
+  change. The lane's sign-off of r33 holds the RTL of `26c3876`; the top's `levels` reads it when the
   top's sign-off runs.
 - Top mutants: 26 of 30, and 19 of 20 in control. The five survivors change nothing that the
   specification defines at the ports:
