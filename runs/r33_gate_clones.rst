@@ -139,3 +139,19 @@ Own checks
    flat timing: func slow +12.9 ps setup, fast +8.0 ps hold (every mode and corner positive)
 
 Each bad input failed, as it must.
+
+Hand-off
+--------
+
+The hand-off was built again from r33's final databases, and its netlist simulations pass:
+
+.. code-block:: none
+
+   netlist sims: scan shift PASS in 450 s
+   netlist sims: bench built on the netlists in 1818 s
+   netlist sims: tap PASS in 69 s
+   netlist sims: bist PASS in 181 s
+   PASS netlist sims: 3 simulations
+
+``make signoff`` ended with both levels' verdicts, ``SIGNOFF PASS fac_lane`` and ``SIGNOFF PASS
+urtica_fac``, and exit status 0.

@@ -47,8 +47,8 @@ r32's.
   flat timing (+12.9 ps setup at SS, +8.0 ps hold at FF) and the reset check pass, and each bad input
   fails.
 - Hand-off: built from r33's final databases (GDS, netlists, SPEF, LEF, Liberty and constraints by
-  corner and mode, chain definitions). Of its netlist simulations, scan shift (127 chains) passes; TAP
-  and BIST were running at this commit.
+  corner and mode, chain definitions). Its netlist simulations pass: scan shift (127 chains), TAP and
+  BIST.
 - Release 1.0 has not been made.
 
 This machine ran r32 in about 4 h 15 min up to the end of the ECO (lane route 29 min at 12 threads, top
