@@ -154,4 +154,4 @@ The hand-off was built again from r33's final databases, and its netlist simulat
    PASS netlist sims: 3 simulations
 
 ``make signoff`` ended with both levels' verdicts, ``SIGNOFF PASS fac_lane`` and ``SIGNOFF PASS
-urtica_fac``, and exit status 0.
+urtica_fac``, and printed no error of its own.
