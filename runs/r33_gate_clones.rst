@@ -18,8 +18,10 @@ Three attempts, in this order, each started again in the same folder:
    area) against 7,025 (5.74%). ``clock_tree_synthesis`` alone on the same placement, with the gates
    FIRM and with them PLACED, gave a register mean of 634.6 and 421.5 ps at SS. The run was stopped in
    its detailed route and the change reverted (``0af3149``). The place stage and the tree stage were
-   run again and printed r32's figures (7,025 hold buffers, 512.1 um2, lanes 145.6 to 150.2 ps at FF);
-   r32's routed database and the ECO's first two rounds stood.
+   run again and printed r32's figures (7,025 hold buffers, 512.1 um2, lanes 145.6 to 150.2 ps at FF).
+   The stopped run had rewritten the route stage's stamp; it was made again from the same inputs, whose
+   content was r32's, and given a date before r32's routed database by hand, so that r32's routed
+   database and the ECO's first two rounds stood.
 2. ``71cd9f2``: the ECO's fix round hangs the clone's tree on the gate's output and removes the clone.
    The gate then drove the wire to the clone's tree: 33.3 fF, 530.4 ps of slew and 212.4 ps of delay
    at SS, so that the gate's own 34 flops were clocked about 200 ps late. After extraction setup was
