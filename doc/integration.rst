@@ -6,7 +6,8 @@ contains four instances of the hardened lane ``fac_lane`` and a central spine, p
 as ``u_lane0``, ``u_lane1``, the spine, ``u_lane2`` and ``u_lane3``. Its signal pins are on M5 along the
 north and south edges and its supply pins on M9 under 36 bump pads. Signals are routed on M2 to M7 and the
 supply mesh is on M8 and M9. The whole outline must therefore be treated as blocked on all metal layers.
-The lane is signed off and the top is not (see `Known limits`_).
+Neither level is signed off, since no clean rebuild of the current flow has yet passed sign-off (see
+`Known limits`_).
 
 Each figure names the run that produced it, as numbered in the run table *Runs* (r12 is the twelfth
 run). A figure that rests on the typical-only views of the SRAM macros is marked as an estimate.
@@ -465,16 +466,20 @@ The SRAM macros have typical views only. In place of slow and fast views, the co
 them twice the cell derate (10%). Timing figures that rest on a path through a macro are therefore
 estimates at both levels. Power and drop rest on the fixed power per macro and are estimates too.
 
-The top's layout with the current RTL is r33: r32's clean rebuild, whose ECO's fix round was run again
-with the clock gate that the tree builder had cloned merged back into its gate. Its release sign-off
-passes every check, ``record`` among them: setup +12.9 ps at SS and hold +9.8 ps in all four modes, slew
-(at most 306.4 ps at SS) and load, routing, LVS, DRC, clocks (port registers within 29.5 ps of the mean
-at SS, clock slew at most 49.1 ps at TT), static IR drop (1.51% against 1.8%, an estimate on the
-typical-only SRAM views), gatesim, equivalence, crossings, parasitics, corners, macros, sdc,
-constrained, exceptions, levels and mutants. Flat timing of r33 gives +12.9 ps setup at SS and +8.0 ps
-hold at FF. The lane of r33 is signed off with the release bars, with r14's database and figures. The
-pins, clock arrivals and drop given here come from r28, whose RTL is that before ``26c3876``; the pin
-plan and the floorplan did not change with it.
+Neither level is signed off. Sign-off needs one ``make signoff`` from a clean checkout, with an empty
+build folder, to pass at both levels with the own checks, and no run of the current flow has done that
+yet. The layouts described here are those of r33, the last finished one: its RTL, constraints and flow
+are the current ones (``39f6db0``), and its top's route and the ECO's first two rounds come from r32, a
+run restarted in the same build folder while its flow changed. The clean rebuild r34 passed the lane's
+sign-off and, through the top's ECO full round, gave r32's figures; the rest of it had not run when this
+was written. On r33's databases the release sign-off passes every check at both levels, ``record`` among
+them: at the top, setup +12.9 ps at SS and hold +9.8 ps in all four modes, slew (at most 306.4 ps at SS)
+and load, routing, LVS, DRC, clocks (port registers within 29.5 ps of the mean at SS, clock slew at most
+49.1 ps at TT), static IR drop (1.51% against 1.8%, an estimate on the typical-only SRAM views), gatesim,
+equivalence, crossings, parasitics, corners, macros, sdc, constrained, exceptions, levels and mutants;
+the lane has r14's database and figures. Flat timing of r33 gives +12.9 ps setup at SS and +8.0 ps hold
+at FF. The pins, clock arrivals and drop given here come from r28, whose RTL is that before ``26c3876``;
+the pin plan and the floorplan did not change with it.
 
 Every scan chain of the top passes from one clock branch to another only through a lockup latch (the
 top's target check on r33's final database). The clock gate ``u_out_slice.g_word[0].u_skid_gate`` drives

@@ -713,3 +713,25 @@ from the clock tree and global routing on, so those columns are empty until then
      - 50,508 (synthesis)
      - 8,885
      - :doc:`r33_gate_clones`
+   * - r34
+     - lane
+     - clean rebuild from an empty folder, sign-off (SIGNOFF PASS, release bars)
+     - +65.1
+     - 0
+     - +8.1 (FF)
+     -
+     - 0
+     - 21,418 (synthesis)
+     - 3,927
+     - :doc:`r34_clean_rebuild`
+   * - r34
+     - top
+     - clean rebuild from an empty folder, ECO full round (slew round running, not finished)
+     - +12.9
+     - 0
+     - -0.7 (extracted, SS)
+     - 28 markers (ECO guides)
+     - 0
+     - 50,517 (flow synthesis)
+     - 7,860 (placement)
+     - :doc:`r34_clean_rebuild`

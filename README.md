@@ -16,46 +16,45 @@ and the scan test protocol in [doc/test_protocol.rst](doc/test_protocol.rst). Ru
 
 ## State
 
-Figures name the runs that made them (runs/). r33's come from the RTL and flow of `39f6db0`; the commits
-after it up to this page's change documents and run records only.
+**Not signed off.** The design is signed off when one `make signoff` from a clean checkout, with an
+empty build folder, gives SIGNOFF PASS at both levels and the own checks pass. No run of the current
+flow has done that yet, and `signoff/pending` lists it under `rebuild`.
 
-Since `26c3876` the spine holds `cfg_rdata` at 0 from the cycle in which the register port reset cuts
-`cfg_ack`, drops `m_axis_tkeep` and `m_axis_tlast` in the same cycle as `m_axis_tvalid` at `rst_n`, and
-keeps `LEN_IN` through `rst_n`, as *Urtica-FAC interface* (Register port, Output stream, Resets)
-requires. The bench's `resets` run checks each case and fails on the RTL before that commit. The lane's
-RTL is unchanged.
+The RTL, constraints and flow of this page's commit are those of `39f6db0`. Figures name the runs that
+made them (runs/). The last finished layout is r33 ([runs/r33_gate_clones.rst](runs/r33_gate_clones.rst)):
+its place and tree stages, its ECO's fix round, final stage, sign-off, own checks and hand-off ran at
+`39f6db0`, on the routed database and the ECO's first two rounds of r32, which was restarted in the same
+build folder while its flow changed ([runs/r32_release_rebuild.rst](runs/r32_release_rebuild.rst)). On
+r33's databases:
 
-r32 is `make signoff SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder, restarted
-three times in the same folder as the flow changed under it (lane route threads, the ECO's fix round, a
-mend of that round); each restart kept only stages whose inputs' content had not changed
-([runs/r32_release_rebuild.rst](runs/r32_release_rebuild.rst)). r33 continues it in the same folder
-with the ECO's fix round in two parts, the first of which merges the clock gates that the tree builder
-cloned ([runs/r33_gate_clones.rst](runs/r33_gate_clones.rst)); every stage before the fix round is
-r32's.
-
-- Lane: signed off. `SIGNOFF PASS fac_lane` with the release bars in r33 (28 checks; `lock`, not
-  applicable in a clone outside this checkout, passes on the same files here), with r14's figures and
-  database: setup +65.1 ps at SS and hold +8.1 ps at FF in all four modes, 34.6 mW. Its target checks and
-  scan flush on the final netlist pass, and their bad inputs fail.
-- Top: signed off. `SIGNOFF PASS urtica_fac` with the release bars in r33 (29 checks, `record` among
-  them against r32's recorded figures; `lock` passes here as for the lane): setup +12.9 ps at SS and hold
-  +9.8 ps in all four modes, slew at most 306.4 ps at SS, no routing, DRC or LVS violation, static IR
-  drop 1.51% (an estimate on the typical-only SRAM views), port registers within 29.5 ps of the clock
-  mean at SS, clock slew at most 49.1 ps at TT, 226.9 mW, levels and mutants.
-- Top own checks on r33's final database: the target check (SLVT share, hold buffers, clock arrivals,
-  chain balance, lockups, pins, channels, layers), the scan flush (43 chains), the capture simulation,
-  flat timing (+12.9 ps setup at SS, +8.0 ps hold at FF) and the reset check pass, and each bad input
-  fails.
+- Lane: `SIGNOFF PASS fac_lane` with the release bars (28 checks; `lock`, not applicable in a clone
+  outside this checkout, passes on the same files here), with r14's database and figures: setup
+  +65.1 ps at SS and hold +8.1 ps at FF in all four modes, 34.6 mW. Its target checks and scan flush on
+  the final netlist pass, and their bad inputs fail.
+- Top: `SIGNOFF PASS urtica_fac` with the release bars (29 checks, `record` among them; `lock` as for
+  the lane): setup +12.9 ps at SS and hold +9.8 ps in all four modes, slew at most 306.4 ps at SS, no
+  routing, DRC or LVS violation, static IR drop 1.51% (an estimate on the typical-only SRAM views), port
+  registers within 29.5 ps of the clock mean at SS, clock slew at most 49.1 ps at TT, 226.9 mW, levels
+  and mutants.
+- Top own checks: the target check (SLVT share, hold buffers, clock arrivals, chain balance, lockups,
+  pins, channels, layers), the scan flush (43 chains), the capture simulation, flat timing (+12.9 ps
+  setup at SS, +8.0 ps hold at FF) and the reset check pass, and each bad input fails.
 - Hand-off: built from r33's final databases (GDS, netlists, SPEF, LEF, Liberty and constraints by
   corner and mode, chain definitions). Its netlist simulations pass: scan shift (127 chains), TAP and
   BIST.
-- Release 1.0 has not been made.
 
-This machine ran r32 in about 4 h 15 min up to the end of the ECO (lane route 29 min at 12 threads, top
-placement 17 min, clock tree 14 min, route 45 min, the ECO's first two rounds 1 h 18 min); r33's fix
-round took 1 h 4 min in its two parts. Every stage reruns only when its inputs' content changes, so a
-build folder that is kept resumes at the first stage not yet made. No single run has yet taken the
-current flow from an empty build folder to sign-off: r33 is r32's folder with the fix round run again.
+The clean rebuild r34 ([runs/r34_clean_rebuild.rst](runs/r34_clean_rebuild.rst)), `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of `43c0abd` with an empty build folder, gave `SIGNOFF PASS
+fac_lane` with the release bars on r14's lane database, and at the top the same figures as r32 at every
+stage through the ECO's full round. Its slew round, fix round, final stage, the top's sign-off, the own
+checks and the hand-off had not run when this page was written. On this machine the whole run takes
+about 9 h: lane 1 h 15 min to its final stage, top placement 26 min, clock tree 22 min, route 1 h 17 min,
+the ECO's full round 1 h 25 min, and, from r32's times, about 53 min for the slew round, 1 h 55 min for
+the fix round's two parts and 1 h 15 min for the top's sign-off beside the own checks and the hand-off.
+Every stage reruns only when its inputs' content changes, so a build folder that is kept resumes at the
+first stage not yet made.
+
+Release 1.0 has not been made.
 
 **RTL freeze.** The RTL was frozen at commit `45f34fa`. Eight changes to the spine followed, seven for a
 miss in the reports and one for failing tests: the output slice's skid select is registered, the staging
@@ -74,10 +73,10 @@ area. A later RTL change needs a reason from a report, a review finding or a fai
 | incompressible throughput | at least 15.5 words a cycle | 15.515 | bench run `workload` (RTL) |
 | compressible throughput | 16.0 words a cycle | 16.000 | bench run `compressible` (RTL) |
 | latency, group's last input word to last output word | at most 34 cycles | 31 | bench runs `compressible`, `chunks` (RTL) |
-| lane setup and hold, four modes, SS and FF | 0 ps or more | +65.1 ps setup (SS), +8.1 ps hold (FF) | sign-off, r14, r30, r32 and r33 |
-| lane static IR drop | at most 0.6% (the lane's share of 3%) | 0.52% | sign-off, r14 (estimate, typical-only SRAM views); passed in r30, r32 and r33 |
-| lane DRC, LVS, routing | no violation | none | sign-off, r14, r30, r32 and r33 |
-| lane cells | planned 23,000 | 21,418 synthesis, 24,995 placed | sign-off, r14; synthesis 21,418 in r32 |
+| lane setup and hold, four modes, SS and FF | 0 ps or more | +65.1 ps setup (SS), +8.1 ps hold (FF) | sign-off, r14, r30, r32, r33 and r34 |
+| lane static IR drop | at most 0.6% (the lane's share of 3%) | 0.52% | sign-off, r14 (estimate, typical-only SRAM views); passed in r30, r32, r33 and r34 |
+| lane DRC, LVS, routing | no violation | none | sign-off, r14, r30, r32, r33 and r34 |
+| lane cells | planned 23,000 | 21,418 synthesis, 24,995 placed | sign-off, r14; synthesis 21,418 in r32 and r34 |
 | lane outline and utilization | 1.5:1 at 46% | 97.0 x 145.5 um, 46.06% at the floorplan | r09 |
 | top setup, four modes, SS and FF | 0 ps or more | +12.9 ps at SS | sign-off, r33 (final, after the ECO) |
 | top hold, four modes, SS and FF | 0 ps or more | met in all four modes, +9.8 ps | sign-off, r33 |
@@ -135,8 +134,7 @@ twin fails on its bad input.
 
 The top's route stage and timing ECO run at 12 threads (`TOP_ROUTE_THREADS`), and so does the lane's
 route stage (`LANE_ROUTE_THREADS`, from r32); each count is kept in its stage's stamp, since the router's
-result depends on it. The top's ECO took 37 min and 33.5 GB at 12 threads (r25, on a machine 1.8 to 2.4
-times faster than r30's). Nothing else large may run beside them on a 47 GB machine. Every other stage
+result depends on it. The ECO's full round took 1 h 25 min and 36.8 GB at 12 threads (r34). Nothing else large may run beside them on a 47 GB machine. Every other stage
 runs at 4 threads.
 
 ## Layout
@@ -154,7 +152,8 @@ runs at 4 threads.
 
 ## Open items
 
-Release 1.0 has not been made. `signoff/pending` is empty.
+Release 1.0 has not been made. `signoff/pending` holds one row, `rebuild`: no clean rebuild of the
+current flow has yet ended in sign-off.
 
 - Clock gate clones: the tree builder clones a clock gate whose sinks lie far apart (r32: one gate,
   two sinks), after the chains were stitched by clock net. The ECO's fix round undoes it on the routed
@@ -175,7 +174,7 @@ Release 1.0 has not been made. `signoff/pending` is empty.
   the timer's violators), as `duplicates` reports them; and the top's configuration still names `5_eco` as
   `final_source`, which make overrides with `FINAL_SOURCE=5_eco_fix`. Merging them changes the ECO
   stage's inputs and reruns it.
-- Repeatability: r29, r30 and r32 printed the same figures at every stage up to the top's detailed
+- Repeatability: r29, r30, r32 and r34 printed the same figures at every stage up to the top's detailed
   route and its ECO's first round, and the lane's detailed router at 12 threads gave the same database
   as at 4. r27, on another machine, did not repeat r24 (2 cells placed differently, hold 35 ps worse at
   FF after routing). The ECO's passes of `ffddcd8` over violations left by the router have not run
