@@ -471,7 +471,7 @@ build folder, to pass at both levels with the own checks, and no run of the curr
 yet. The layouts described here are those of r33, the last finished one: its RTL, constraints and flow
 are the current ones (``39f6db0``), and its top's route and the ECO's first two rounds come from r32, a
 run restarted in the same build folder while its flow changed. The clean rebuild r34 passed the lane's
-sign-off and, through the top's ECO full round, gave r32's figures; the rest of it had not run when this
+sign-off and, through the top's ECO slew round, gave r32's figures; the rest of it had not run when this
 was written. On r33's databases the release sign-off passes every check at both levels, ``record`` among
 them: at the top, setup +12.9 ps at SS and hold +9.8 ps in all four modes, slew (at most 306.4 ps at SS)
 and load, routing, LVS, DRC, clocks (port registers within 29.5 ps of the mean at SS, clock slew at most

@@ -7,7 +7,8 @@ commits after it change documents and run records only. No stamp, database or re
 
 The run reached the lane's sign-off and the top's ECO. On this machine it needs about 9 h to its end,
 longer than the machine runs at a stretch, so the top's sign-off, its own checks and the hand-off
-had not run when this record was written (5 h 10 min after the start, in the ECO's slew round). The
+had not run when this record was written (5 h 50 min after the start, in the first part of the ECO's fix
+round). The
 top is therefore not signed off by this run, and ``signoff/pending`` keeps the row ``rebuild``.
 
 Stage times
@@ -18,12 +19,12 @@ Stage times
    lane  synth 49.72 s, floorplan 37.59 s, place 308.12 s, cts 353.83 s, route 3811.60 s (15.1 GB),
          final 34.56 s
    top   synth 71.52 s, floorplan 39.54 s, place 1577.80 s, cts 1326.13 s, route 4647.86 s (31.4 GB),
-         eco full round 5112.17 s (36.8 GB)
+         eco full round 5112.17 s (36.8 GB), eco slew round 3101.63 s (31.6 GB)
 
 This machine runs the flow 1.7 to 2.2 times as long as r32's (lane route 2.2, top placement 1.5, top
-route 1.7, ECO full round 1.8). The rest, from r32's times at the same ratio: the slew round about
-53 min, the fix round's two parts about 1 h 55 min, the final stage 2 min, and the top's sign-off beside
-the own checks and the hand-off about 1 h 15 min.
+route 1.7, ECO full round 1.8). The rest, from r32's times at the same ratio: the fix round's two parts
+about 1 h 55 min, the final stage 2 min, and the top's sign-off beside the own checks and the hand-off
+about 1 h 15 min.
 
 Lane
 ----
@@ -70,7 +71,17 @@ and 0 at the end. ECO, full round on the routed database:
    36 pins over their slew limit and 0 over their load limit on the extracted routes
    detailed route violations 0
 
-These are r32's lines: up to the end of the ECO's full round the clean rebuild repeats r32, whose slew
-round then gave the database that r33's fix round started from. Whether the slew
-round, the fix round and the final stage give r33's database, and whether the top's sign-off passes on
+Slew round:
+
+.. code-block:: none
+
+   func slow setup worst slack 12.9 ps, hold worst slack -0.7 ps (3 buffers at the drivers of 36 pins left over their slew or load limit)
+   cells changed 3, nets rerouted 6, 0 of them only for a changed pin list
+   func slow setup worst slack 12.9 ps, hold worst slack -0.7 ps (extracted, after)
+   func fast setup worst slack 204.1 ps, hold worst slack 6.8 ps (extracted, after)
+   33 pins over their slew limit and 0 over their load limit on the extracted routes
+   detailed route violations 0
+
+These are r32's lines: up to the end of the ECO's slew round the clean rebuild repeats r32, whose slew
+round gave the database that r33's fix round started from. Whether the fix round and the final stage give r33's database, and whether the top's sign-off passes on
 it, only the end of such a run shows.

@@ -46,10 +46,10 @@ r33's databases:
 The clean rebuild r34 ([runs/r34_clean_rebuild.rst](runs/r34_clean_rebuild.rst)), `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone of `43c0abd` with an empty build folder, gave `SIGNOFF PASS
 fac_lane` with the release bars on r14's lane database, and at the top the same figures as r32 at every
-stage through the ECO's full round. Its slew round, fix round, final stage, the top's sign-off, the own
+stage through the ECO's slew round. Its fix round, final stage, the top's sign-off, the own
 checks and the hand-off had not run when this page was written. On this machine the whole run takes
 about 9 h: lane 1 h 15 min to its final stage, top placement 26 min, clock tree 22 min, route 1 h 17 min,
-the ECO's full round 1 h 25 min, and, from r32's times, about 53 min for the slew round, 1 h 55 min for
+the ECO's full round 1 h 25 min, its slew round 52 min, and, from r32's times, about 1 h 55 min for
 the fix round's two parts and 1 h 15 min for the top's sign-off beside the own checks and the hand-off.
 Every stage reruns only when its inputs' content changes, so a build folder that is kept resumes at the
 first stage not yet made.
@@ -175,10 +175,11 @@ current flow has yet ended in sign-off.
   `final_source`, which make overrides with `FINAL_SOURCE=5_eco_fix`. Merging them changes the ECO
   stage's inputs and reruns it.
 - Repeatability: r29, r30, r32 and r34 printed the same figures at every stage up to the top's detailed
-  route and its ECO's first round, and the lane's detailed router at 12 threads gave the same database
-  as at 4. r27, on another machine, did not repeat r24 (2 cells placed differently, hold 35 ps worse at
-  FF after routing). The ECO's passes of `ffddcd8` over violations left by the router have not run
-  on a routed database, since no ECO round since has left one.
+  route and its ECO's first round (r32 and r34 through the slew round too), and the lane's detailed
+  router at 12 threads gave the same database as at 4. r27, on another machine, did not repeat r24 (2
+  cells placed differently, hold 35 ps worse at FF after routing). The ECO's passes of `ffddcd8` over
+  violations left by the router have not run on a routed database, since no ECO round since has left
+  one.
 - `levels`: the lane's sign-off records the spine's RTL too, so it must run again after any spine
   change. The lane's sign-off of r33 holds the RTL of `26c3876`; the top's `levels` reads it when the
   top's sign-off runs.
